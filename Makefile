@@ -1,0 +1,11 @@
+# hihi-voq: RTL to GDS of the partition voq_port and the top hihi_voq
+
+SHELL := /bin/bash
+BUILD ?= build
+
+.PHONY: all
+all: place
+
+include mk/sim.mk
+include flow/flow.mk
+include mk/checks.mk

@@ -1,0 +1,22 @@
+// behavioural model of the kit's fakeram_256x128, single port
+// the kit's own model ORs new data into the old word, so it is not used
+module fakeram_256x128 (
+    output reg [127:0] rd_out,
+    input      [7:0]   addr_in,
+    input              we_in,
+    input      [127:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [127:0] mem [0:255];
+
+    // a write leaves rd_out as it was
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            mem[addr_in] <= wd_in;
+        if (ce_in && !we_in)
+            rd_out <= mem[addr_in];
+    end
+
+endmodule

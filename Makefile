@@ -7,5 +7,6 @@ BUILD ?= build
 all: place
 
 include mk/sim.mk
+include mk/model.mk
 include flow/flow.mk
 include mk/checks.mk

@@ -208,9 +208,10 @@ offset     name                   access function
 0x100+4q   ``QUEUE_LENGTH``       RO     bits 8:0, cells that joined queue q and are not granted
 ========== ====================== ====== ================================================
 
-A multicast cell joins the queue of its lowest leaf when its header is taken,
-and the queue of its next leaf at the edge at which its first beat for the
-previous leaf is sampled on ``fab_data``. Cells that join one queue within
+A cell joins its queue (a multicast cell the queue of its lowest leaf) at the
+edge after its header is taken. A multicast cell joins the queue of its next
+leaf at the edge at which its first beat for the previous leaf is sampled on
+``fab_data``. Cells that join one queue within
 three edges of each other may leave it in either order; otherwise a queue sends
 its cells in the order in which they joined. A cell leaves a queue's
 ``QUEUE_LENGTH`` when its grant is accepted. The free buffer count in

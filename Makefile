@@ -8,5 +8,6 @@ all: place
 
 include mk/sim.mk
 include mk/model.mk
+include flow/synth.mk
 include flow/flow.mk
 include mk/checks.mk

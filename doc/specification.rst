@@ -1,0 +1,328 @@
+Hihi-VOQ specification
+======================
+
+Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem. It
+takes 64-byte cells from eight 200 Gb/s line ports, stores each port's cells
+in a 256-cell buffer of its own, links them into one virtual output queue per
+fabric destination, requests them from the remote crossbar arbiter and sends
+one cell on the port's fabric lane for every grant. The chip holds two such
+subsystems. The design is in ASAP7 at 900 MHz and is built as eight copies of
+one hardened partition, ``voq_port`` (instances ``u_port0`` to ``u_port7``,
+instance p serving port p), under a top level, ``hihi_voq``.
+
+The request scheme follows the request FIFO controller of "High Performance
+Routing Engine for an Advanced Input-Queued Switch Fabric" (section III): each
+queue keeps a shift register of outstanding requests, so requests can stay in
+flight across the arbiter's round trip while the head cell is not yet granted.
+
+What is seen at the pins and registers is given in the Hihi-VOQ interface
+specification. The buffer's pipeline is given cycle by cycle in the pointer
+pipeline specification, the request controller in the request protocol
+specification, the top's own units in the top-level units specification, the
+timing budgets in the timing budgets document and the inter-partition buses in
+the bus plan.
+
+Line rate and clock
+-------------------
+
+A cell is two beats of 256 bits and carries 56 bytes of payload behind its
+8-byte header. At one beat per cycle and 900 MHz a port moves 450 million
+cells per second, or 201.6 Gb/s of payload, which covers the 200 Gb/s line.
+The clock is therefore 900 MHz (1.111 ns) at the slow corner (SS, 0.63 V,
+100 C). It is the only clock and is shared with the AHB-Lite register port.
+
+Each port must take one cell and send one cell in every slot of two cycles.
+The buffer's memories are arranged so that a slot needs at most one access of
+each kind on each memory port, and the request FIFOs keep one backlogged
+queue's lane full against the arbiter's round trip.
+
+Units
+-----
+
+======================== ========== ==========================================================
+unit                     level      function
+======================== ========== ==========================================================
+line ingress             partition  header checks, drops, bank 0 and bank 1 writes
+queue manager            partition  queue registers, link memory, free list, multicast relink
+cell reader              partition  bank reads, read data and fabric output registers
+request controller       partition  request FIFOs, round-robin pick, clear, ignore window
+port registers           partition  status, counters, queue lengths on the register bus
+reset chain              partition  line and grant stop at once, core reset six cycles later
+reset synchronizer       top        two flip-flops on ``rst_n``, one reset register per port
+AHB-Lite slave           top        decode, wait states, ERROR responses
+top registers            top        enables, soft resets, ``RESYNC_CYCLES``, CRC count, interrupt
+register hub             top        shared registered register bus and read-data OR tree
+request framer           top        request word with CRC-8
+grant deframer           top        CRC check, grant distribution, resync on a dropped word
+======================== ========== ==========================================================
+
+Memories
+--------
+
+Each partition holds six macros:
+
+==================== ===== ==================================== ===========================
+macro                count use                                  organisation
+==================== ===== ==================================== ===========================
+fakeram_256x128      4     cell data, bank 0 and bank 1         two macros of 128 bits a bank
+fakeregfile_128x64   2     link words, 1R1W                     addresses 0-127 and 128-255
+==================== ===== ==================================== ===========================
+
+The buffer address of a cell is its address in both banks and in the link
+memory. Bank 0 holds the header beat and bank 1 the second beat. The 48 macros
+of the subsystem are the 4 and 2 of each of the eight partitions. The macro
+views are typical only, so every timing figure that rests on them is an
+estimate and is timed with a 10% derate on the macros.
+
+A link word holds the next cell's buffer address (8 bits), the next cell's
+multicast and last-leaf flags (2 bits) and its remaining leaf mask
+(``NUM_QUEUES`` bits). The word has 64 bits, so ``NUM_QUEUES`` can grow to 54;
+the accepted range is 16 to 48.
+
+Per slot the link memory serves at most two reads (a dequeue and a free-list
+pop) and two writes (an append and either a free-list push or a multicast
+relink), which is one read and one write per cycle. A grant's link accesses
+have fixed cycles. Free-list pushes and multicast relinks pass through one
+delay line, so every accepted grant makes exactly one link write at a fixed
+offset, and appends and pops take the remaining cycles. A buffer is pushed
+only after its bank 1 read has been issued, so a freed buffer is never popped
+or written while one of its reads is pending.
+
+Request loop
+------------
+
+The arbiter's round trip from ``req_word`` out to ``gnt_word`` in is at least
+16 cycles. Inside the subsystem a request leaves the partition's request
+register, passes the request framer's stages and the die pins, and a grant
+passes the grant deframer's two stages into the partition's grant register, so
+the whole loop is about 22 cycles, or 11 slots. One backlogged queue therefore
+needs 11 requests outstanding to receive a grant in every slot. The request
+FIFO of each queue holds ``REQ_DEPTH`` = 16 requests, which leaves 5 slots of
+margin for a slower arbiter.
+
+Grant latency
+-------------
+
+The latency from the edge at which a grant word is sampled at the top to the
+edge at which the cell's first beat is sampled on ``fab_data`` is 8 cycles on
+every port:
+
+===== ========================================= =========
+stage register                                  level
+===== ========================================= =========
+1     grant input register                      top
+2     CRC check, per-port grant register        top
+3     partition grant register                  partition
+4     head lookup                               partition
+5     macro address                             partition
+6     macro read (bank 0)                       partition
+7     read data register                        partition
+8     fabric output register                    partition
+===== ========================================= =========
+
+The requirement allows 12. The four spare cycles are kept for stations on the
+grant or fabric path, and every port gets the same count because the farthest
+port sets it. The floorplan needs none of them (see the bus plan).
+
+Reset and modes
+---------------
+
+There is one clock domain. ``rst_n`` is synchronized in the top by two
+flip-flops and distributed through one register per port, which also takes the
+port's soft reset bit from ``PORT_SOFT_RESET``. A chip reset resets
+everything. A soft reset resets one partition while the other seven keep
+running, and the control of every port (enable, soft reset,
+``RESYNC_CYCLES``) is kept in the top's registers under chip reset alone, so
+a port's soft reset can never clear its own control.
+
+Inside the partition the incoming reset stops ``line_ready``, grant intake and
+requests at the next edge, and resets the rest of the partition six edges
+later. The six cycles let a granted cell finish both its fabric beats, so the
+crossbar never receives half a cell. After reset the partition writes its free
+list through both link memories in 128 cycles and only then raises
+``line_ready``. ``ahb_hreadyout`` is held low from the synchronized reset until
+the AHB-Lite slave is out of reset, so the first transfer after ``rst_n``
+rises is stretched, not lost. The exact cycle counts are in the interface
+specification.
+
+All flip-flops have a synchronous reset or none, because the kit's scan
+flip-flops have no asynchronous reset.
+
+Modes are ``func`` (1.111 ns, ``scan_en`` and ``test_mode`` at 0) and ``shift``
+(10 ns, 100 MHz scan shift, both at 1). Full scan uses muxed-D scan
+flip-flops, which the flow swaps in after synthesis. Clock gates are
+``ICGx2_ASAP7_75t_R`` cells behind the wrapper ``voq_clock_gate``, with their
+test enable on ``scan_en``. Chains hold at most 450 flip-flops (the
+requirement's bound is 500) and never leave their level. A partition has 12
+chains and the top 2, each on its own pair of top-level pins, 98 in all. In
+``test_mode`` the chip reset bypasses its synchronizer.
+
+Floorplan
+---------
+
+The die is two rows of four partitions under a north strip that holds the
+top's own logic and the PLL keep-out. Port p sits in column p/2 (integer
+division), in the south row for even p and the north row for odd p. The north
+row is mirrored about the vertical axis (MY), so a north partition's line pin
+group falls beside the group of the south partition below it, and every cell
+bus runs straight. The line pins of ports 0 to 7 then run west to east along
+the south edge, port 0 westmost.
+
+===================== ============================================================
+region                trial size or position (um)
+===================== ============================================================
+partition             130 wide by 134 high
+columns               x = 6, 144, 282, 420
+channels              8 between columns, 6 at the west and east edges
+south row             y = 6 to 140
+row channel           y = 140 to 152
+north row             y = 152 to 286
+north strip           y = 286 to 348
+die                   556 by 348
+PLL keep-out          x = 116.5 to 161.5, y = 303 to 348, halo to x = 111.5 to 166.5, y = 298
+===================== ============================================================
+
+The partition outline follows from its content at 52% utilization, cells and
+macros over the core. The six macros take 6,180 um\ :sup:`2` (four of
+16.72 x 84 um and two of 8.36 x 33.6 um). The trial outline of 130 x 134 um
+(17,420 um\ :sup:`2`, aspect 1.03) leaves 2,880 um\ :sup:`2` of standard cells
+at 52%, or 22,000 cells at 0.13 um\ :sup:`2` each. The outline, and with it the
+column and row pitches, the strap pitches and the pin ranges, is recomputed
+from the frozen netlist with scan at RTL freeze.
+
+The die width is four partitions, three channels of 8 um and two edge margins
+of 6 um: 4 x 130 + 3 x 8 + 2 x 6 = 556 um. The strip's height is set by the
+keep-out: the keep-out and its halo reach down to y = 298, and a band 12 um high
+between y = 286 and 298 carries the west-to-east traffic under it (the clock
+trunk, reset, the register bus, and request and grant of ports 0 and 1), so the
+strip is 50 + 12 = 62 um high and the die 286 + 62 = 348 um. The keep-out is
+centered a quarter of the die width from the northwest corner, at x = 139.
+
+West of the keep-out the strip holds the AHB-Lite slave, the top's registers
+and the reset synchronizer, next to the AHB pins on the west edge. East of it
+the strip holds the register hub, the request framer and the grant deframer,
+next to ``req_word`` and ``gnt_word`` on the north edge.
+
+Inside a partition, in the coordinates of the unmirrored (south) partition, the
+line pins are one group on the south edge within x = 10 to 50, so the mirrored
+north partition's group lies at x = 80 to 120. Every north-edge pin (fabric,
+request, grant, register bus, reset, scan) lies within x = 28 to 75. In both
+orientations these ranges keep the buses of columns 0 and 1 clear of the
+keep-out, and keep the south partition's rising north-edge signals off the M7
+tracks of the odd port's line bus. The clock pin is at the middle of the west
+edge, so the north partitions' clock pins face east.
+
+The four data macros stand upright (R0 or MY, never rotated) with their pin
+edge facing the datapath, bank 0 and bank 1 side by side, so that every write
+and read data bit has one short fan-out. The link macros sit next to the queue
+registers.
+
+Long buses
+----------
+
+Every partition routes on M1 to M6, so the top routes over the other row on
+M7, whose direction is vertical, and no bus needs a feedthrough. A 200 um M7
+wire has about 2.5 kOhm and 30 fF, under 40 ps of delay, so no cell bus needs a
+station at the top, and every bus is registered at both ends, inside a
+partition or in the strip. Every bus with its width, stations, layers, route
+and extracted slack is in the bus plan.
+
+Clock
+-----
+
+``clk`` enters at the north edge of the strip. A trunk runs along the strip,
+and five branches run down the west margin, the three column channels and the
+east margin to the row channel. There equal spurs reach the clock pin of the
+north partition west of the branch and of the south partition east of it, so
+every partition sees the same top latency. The strip's registers are balanced
+to the partitions' register arrival (the partition pin latency plus the
+partition's own insertion), because every port budget counts from the mean
+register arrival.
+
+Inside a partition the SRAM clock pins are taken from a tap about 60 ps ahead
+of the register sinks, because the macros need 50 ps of hold on every input.
+The 60 ps come out of the macro input setup paths, which have the margin.
+
+Power
+-----
+
+The partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are the M6 straps. The top's grid is M8 and M9. M8 straps run over the
+partitions' M6 straps with the same pitch and offset, and M9 straps cross them.
+The partition's M6 strap pitch lies on the M8 grid and divides the row pitch of
+146 um, and the M9 strap pitch divides the column pitch of 138 um with a strap
+set symmetric about each partition's center line, so every instance in either
+orientation meets the same feed points. Via stacks join M9, M8 and M6 only
+where an M9 strap crosses, so the M7 tracks under M9 straps are power columns
+and the buses use the tracks between them. There are no M7 straps and nothing
+crosses the keep-out. The top's own regions have M1 and M2 rails and M5 and M6
+straps up to the M8 and M9 grid. Sources are bumps on M9.
+
+The static IR drop limit of 2.5% per rail is shared between the levels,
+because their drops add: 0.8% in the partition and 1.7% from the bumps to the
+partition pins. The partition's own analysis is fed only at the points where
+the top's M9 straps cross, so its share includes the drop along M6 between
+them. Macro power for the analysis is 3.5 mW per ``fakeram_256x128`` and
+2.0 mW per ``fakeregfile_128x64``, and logic power comes from the workload run
+of the testbench.
+
+Budgets
+-------
+
+================================= ==========================================================
+item                              budget
+================================= ==========================================================
+static IR drop                    2.5% per rail: 0.8% partition, 1.7% top
+cells                             22,000 per partition at ``NUM_QUEUES`` = 32, 15,000 at the top
+SLVT                              at most 28% of cells at each level
+routing                           partitions M1 to M6, top M7, power M8 and M9
+channels                          plain channels at most 12 um
+grant to first beat               8 cycles, equal on all ports (12 allowed)
+partition port budgets            one set for all eight instances, in the timing budgets document
+================================= ==========================================================
+
+The top as planned has no bus stations, so its own cell count is expected to
+fall well below 15,000; the figure is corrected from the first synthesis.
+
+Changes after review
+--------------------
+
+The plan was reviewed before design work, and the results are kept in the
+design review. These changes came from it and from a second review of the
+plan, and are part of this specification:
+
+- A buffer is in flight from its dequeue until its bank 1 read has been issued,
+  and free-list pushes and multicast relinks share one delay line.
+- A port's control lives in the top's registers under chip reset, and a port
+  window answers ERROR while its port is in reset.
+- The partition clears ``line_ready`` at once on reset and resets the rest six
+  cycles later, after its read pipeline has drained.
+- A beat without ``line_sop`` where a header is expected, and a bad header, are
+  dropped and counted before a buffer is taken.
+- The north row is mirrored, so every bus runs straight.
+- The strip is 62 um high and one shared register bus runs through a hub east
+  of the keep-out.
+- The partition's M6 strap pitch lies on the M8 grid, and its IR analysis is
+  fed at the M9 crossings.
+- A resync entry or dropped grant word inside the ignore window restarts it
+  with a new clear.
+- ``ahb_hreadyout`` stays low after reset until the slave can take a transfer.
+- Port register reads take four wait states, because the register bus is
+  registered at the slave, at the hub and at both ends of the partition.
+
+Verification
+------------
+
+The specification and the testbench's reference model come before the RTL.
+Two Murphi models were checked before the RTL of their units: the request,
+grant, clear and resync exchange between one port and the arbiter, and the
+pointer pipeline cycle by cycle at four buffers and two queues. What they found
+is in the request protocol and pointer pipeline specifications.
+
+The self-checking top-level testbench is written from the interface
+specification by an engineer other than the RTL's author. It has an arbiter
+model with a 16-cycle round trip and crossbar matching, and prints the figures
+that the specification's limits name: the grant latency and its spread on
+every run that sends cells, and the line and lane fill of the least-served port
+on the workload run, which keeps every port loaded and also gives the activity
+for power.

@@ -1,0 +1,68 @@
+# sign-off runs, the floorplan and scan check, and the steps of ci and signoff
+
+comma := ,
+CI_CHECKS := lock$(comma)design$(comma)bench
+STEP_SECONDS ?= 3600
+
+.PHONY: check-floorplan early-voq_port early-hihi_voq ci signoff
+.PHONY: ci-signoff-hihi_voq ci-signoff-voq_port signoff-voq_port signoff-hihi_voq
+
+# reads whatever is placed, so a missing database fails here instead of being rebuilt
+check-floorplan:
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# a run counts when it ends on PASS, OPEN or PARTIAL and has written its report
+define signoff_run
+	mkdir -p $(dir $(2))
+	rm -rf $(2) $(2).log
+	set -o pipefail; signoff run $(1) --out $(2) 2>&1 | tee $(2).log
+	test -s $(2)/report.json
+	tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+endef
+
+ci-signoff-hihi_voq:
+	$(call signoff_run,signoff/hihi_voq.toml --only $(CI_CHECKS),$(BUILD)/signoff-ci-top)
+
+ci-signoff-voq_port:
+	$(call signoff_run,signoff/voq_port.toml --only $(CI_CHECKS),$(BUILD)/signoff-ci-port)
+
+early-voq_port:
+	$(call signoff_run,signoff/voq_port.toml --early $(BUILD)/voq_port/place.odb,$(BUILD)/signoff-ci-early-port)
+
+early-hihi_voq:
+	$(call signoff_run,signoff/hihi_voq.toml --early $(BUILD)/hihi_voq/synth.v,$(BUILD)/signoff-ci-early-top)
+
+signoff-voq_port:
+	$(call signoff_run,signoff/voq_port.toml,$(BUILD)/signoff/voq_port)
+
+signoff-hihi_voq:
+	$(call signoff_run,signoff/hihi_voq.toml,$(BUILD)/signoff/hihi_voq)
+
+# every step runs, each within its time bound, and the last line counts them
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+		echo "step $$step"; \
+		if timeout $(STEP_SECONDS) $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "step $$step failed"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+CI_STEPS := ci-signoff-hihi_voq ci-signoff-voq_port place-voq_port early-voq_port synth-hihi_voq early-hihi_voq check-floorplan
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# hours long, outside ci: both levels from nothing, then the command and the own scripts
+SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_voq signoff-hihi_voq check-floorplan
+
+signoff:
+	@test -z "$$(git status --porcelain)" || { echo "make signoff needs a clean checkout: commit or remove the changes first"; exit 1; }
+	rm -rf $(BUILD)/voq_port $(BUILD)/hihi_voq
+	$(call run_steps,$(SIGNOFF_STEPS))

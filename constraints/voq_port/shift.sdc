@@ -1,0 +1,15 @@
+create_clock -name clk -period 10000 [get_ports clk]
+source [file join [file dirname [info script]] .. common.sdc]
+
+# scan chains shift in this mode
+set_case_analysis 1 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# every port, the top's shift budget plus its longest scan wire
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 3250 $inputs
+set_input_delay {*}$outside -min -20 $inputs
+set_output_delay {*}$outside -max 3250 [all_outputs]
+set_output_delay {*}$outside -min -45 [all_outputs]

@@ -1,0 +1,210 @@
+Hihi-VOQ timing budgets
+=======================
+
+Hihi-VOQ has one clock, ``clk``, which reaches the registers of the top level
+``hihi_voq`` and of the eight ``voq_port`` partitions. Each level is constrained
+in two modes, functional (``func``) and scan shift (``shift``), and one set of
+partition constraints serves all eight instances. Times are in picoseconds and
+capacitances in femtofarads, the units of the ASAP7 Liberty files.
+
+Clock and modes
+---------------
+
+=========== ======== =========== ============================ =====================
+mode        period   ``scan_en`` ``test_mode`` (top only)     use
+=========== ======== =========== ============================ =====================
+``func``    1111     0           0                            operation at 900 MHz
+``shift``   10000    1           1                            scan shift at 100 MHz
+=========== ======== =========== ============================ =====================
+
+Both modes take 33 ps of setup and 8 ps of hold uncertainty. The clock is ideal
+until the clock tree is built. The flow then sets ``clock_tree_built`` to 1 and
+reads the constraints again, which propagates the clock and moves every port
+delay onto the built tree.
+
+Cell and net delays are derated by 5%, early and late. The macros
+``fakeram_256x128`` and ``fakeregfile_128x64`` have only a typical view, so
+their Liberty cells are derated by 10% instead, and every figure that rests on
+them is an estimate.
+
+Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+port carries 5 fF. The driver and the clock gate ``ICGx2_ASAP7_75t_R`` are RVT
+cells, so the RVT Liberty files must be loaded wherever the constraints are
+read. Timing views of the partition should be written without the driving cell
+on ``clk``, because the view writer counts it into every arc.
+
+Reference edge of the port delays
+---------------------------------
+
+Every port delay counts from the mean clock arrival at the registers of its own
+level, as the sign-off command defines it. Before the tree is built this is the
+ideal clock edge. Once it is built, the register nearest the mean at every
+corner becomes the reference pin of each delay. The macros are left out of the
+mean, so the early clock tap of the partition's memories does not move it. At
+the top the mean is taken over the top's own registers, because the partitions'
+registers lie inside a hardened block.
+
+Clock latency between the levels
+--------------------------------
+
+At the top, a partition register is clocked at the top's latency to the
+partition's clock pin plus the partition's own insertion delay. The top's
+registers are balanced to that arrival. Every partition budget below assumes
+that the mean register arrival of the top and that of any partition differ by
+at most 20 ps, in either direction and at every corner, and takes no other
+credit from the clock. The absolute latency therefore enters no budget. It must
+still be planned, because the balance has to hold at the slow, typical and fast
+corners together, while the top's tree is dominated by wire and the
+partition's tree by cells, and the two scale differently between corners.
+
+The planned windows come from the floorplan. The partition's tree drives about
+5,000 sinks over 130 by 134 um in four buffer levels behind one clock gate
+level. The top's tree runs up to 300 um along the strip and 200 um down a
+branch, with a buffer about every 100 um. Cell delays scale from the slow
+corner by 0.72 at the typical and 0.56 at the fast corner (a ``BUFx12f`` chain
+in the LVT Liberty files), while wire delay is the same at every corner.
+
+======== ===================== ======================== ==========================
+corner   partition insertion   top latency to the       top register latency
+         (planned)             partition clock pin      (required, within 20 ps
+                               (planned)                of the sum)
+======== ===================== ======================== ==========================
+SS       150 to 250            200 to 300               350 to 550
+TT       110 to 180            150 to 230               260 to 410
+FF       85 to 140             120 to 190               205 to 330
+======== ===================== ======================== ==========================
+
+The partition's clock tree run gives its insertion at each corner, and the
+top's tree is then built to that figure. A partition whose insertion leaves
+the planned window is no fault in itself, as long as the top still meets the
+20 ps balance at every corner with the latency that results.
+
+Top-level budgets
+-----------------
+
+The top's budgets are the specification's. Minimum delays are 0 on every port.
+
+==================================================== ===== ===== ===== ===================================
+ports                                                dir   mode  max   source
+==================================================== ===== ===== ===== ===================================
+``line_valid``, ``line_sop``, ``line_data``          in    func  400   specification, line cells in
+``line_ready``                                       out   func  450   specification, ready out
+``fab_valid``, ``fab_sop``, ``fab_data``             out   func  450   specification, fabric cells out
+``req_word``                                         out   func  500   specification, request word
+``gnt_word``                                         in    func  500   specification, grant word
+``ahb_*`` inputs                                     in    func  610   specification, AHB-Lite
+``ahb_*`` outputs                                    out   func  610   specification, AHB-Lite
+``scan_en``, ``test_mode``, ``scan_in``              in    func  300   no functional path (exceptions)
+``scan_out``                                         out   func  300   no functional path (exceptions)
+``rst_n``                                            in    func  0     asynchronous (exceptions)
+every port but ``clk``                               both  shift 3000  specification, tester
+==================================================== ===== ===== ===== ===================================
+
+What the top must meet
+----------------------
+
+The partition budgets hold only if the top keeps to the following, in every
+mode and at every corner. Times at a partition pin count from the top's mean
+register arrival and include the launching register's clock-to-output delay.
+
+=============================================================== ====================
+path or quantity                                                bound
+=============================================================== ====================
+mean arrival of the top's registers against a partition's       within 20 ps
+top ``line_*`` input pin to partition pin                       80 ps
+partition ``line_ready`` and ``fab_*`` pins to top pin          80 ps
+strip register to partition ``gnt_*``, ``csr_*`` and ``rst_n``  arrival by 330 ps
+partition ``req_*`` and ``csr_rdata`` pins to strip register    330 ps with setup
+top scan pin to partition scan pin and back, both modes         230 ps
+``ahb_*`` input pin to register                                 468 ps with setup
+register to ``ahb_*`` output pin                                468 ps
+hold time of a strip register capturing a partition output      25 ps
+raw ``rst_n`` pin to the first synchronizer stage               1111 ps
+=============================================================== ====================
+
+The AHB-Lite bound is the period less the uncertainty and the 610 ps budget
+(1111 - 33 - 610). It is met when the slave's input and output registers sit
+in the strip west of the keep-out, next to the AHB-Lite pins, and lie within
+the 20 ps balance like every other top register.
+
+Partition budgets
+-----------------
+
+The partition's budgets follow from the top's, from the longest top wire of
+each interface and from the 20 ps balance. A top wire on M7 of 200 um has
+about 2.5 kOhm and 30 fF, under 40 ps, and a top port buffer adds about 30 ps
+at the slow corner, so a line or fabric bus (at most about 200 um between the
+top pin and the partition pin) is given 80 ps. The strip registers reach the
+farthest partition pin over about 580 um (``csr_enable`` from the top's
+registers west of the keep-out to port 7), which takes about 160 ps with a
+repeater every 150 um. A strip register (``DFFHQNx1``, LVT) has a
+clock-to-output delay of 52 ps and a setup time of 22 ps at the slow corner.
+
+========================================= ===== ===== ===== ============================================
+ports                                     dir   max   min   derivation of the maximum
+========================================= ===== ===== ===== ============================================
+``line_*`` inputs                         in    500   -20   top 400, top wire 80, balance 20
+``line_ready``                            out   550   -20   top 450, top wire 80, balance 20
+``fab_valid``, ``fab_sop``, ``fab_data``  out   550   -20   top 450, top wire 80, balance 20
+``gnt_valid``, ``gnt_queue``              in    350   -20   balance 20, clock to output 52, wire 160,
+                                                            spare 118
+``csr_*`` inputs                          in    350   -20   as the grant inputs
+``rst_n``                                 in    350   -20   as the grant inputs, from the port's reset
+                                                            register
+``req_valid``, ``req_queue``              out   350   -45   wire 160, setup 22, balance 20, spare 148
+``csr_rdata``                             out   350   -45   wire 160, OR tree 60, setup 22, balance 20,
+                                                            spare 88
+``scan_en``, ``scan_in``                  in    550   -20   top 300, top wire 230, balance 20
+``scan_out``                              out   550   -20   top 300, top wire 230, balance 20
+every input but ``clk``, ``shift`` mode   in    3250  -20   top 3000, top wire 230, balance 20
+every output, ``shift`` mode              out   3250  -45   top 3000, top wire 230, balance 20
+========================================= ===== ===== ===== ============================================
+
+The minimum delays take no credit for clock-to-output or wire delay. An input
+may change 20 ps before the partition's mean arrival, because a top register or
+port can be clocked that much earlier. An output to a top pin must hold until
+20 ps after it. An output to a strip register must hold for 45 ps, which is the
+20 ps balance plus the strip register's hold time of 22 ps at the slow corner,
+with a few picoseconds spare. In ``shift`` mode every output takes the 45 ps.
+
+Exceptions
+----------
+
+There are no false or multicycle paths inside the clock. The exceptions are
+these, each with its reason beside it in the constraints.
+
+=============================================== ====== ===== ====================================================
+constraint                                      mode   level reason
+=============================================== ====== ===== ====================================================
+case analysis 0 on ``scan_en``                  func   both  scan shift held off
+case analysis 0 on ``test_mode``                func   top   test mode held off
+case analysis 1 on ``scan_en``                  shift  both  scan shift
+case analysis 1 on ``test_mode``                shift  top   test mode, in which the reset bypasses its
+                                                             synchronizer
+``set_input_delay 0`` on ``rst_n``              func   top   the chip reset is asynchronous, so the delay only
+                                                             starts the bound below
+``set_max_delay 1111`` from ``rst_n``           func   top   bounds the raw reset's route to the first stage of
+                                                             its two-flip-flop synchronizer to one period,
+                                                             with ``-ignore_clock_latency``
+``set_false_path -hold`` from ``rst_n``         func   top   the first synchronizer stage may go metastable, so
+                                                             the raw reset has no hold check
+delays on the scan ports                        func   both  the scan paths have no function with ``scan_en``
+                                                             at 0, but keep a delay so that no endpoint is
+                                                             unconstrained
+=============================================== ====== ===== ====================================================
+
+In ``shift`` mode the reset bypasses its synchronizer (``test_mode`` at 1),
+so ``rst_n`` is an ordinary input with the tester's 3000 ps. The partition's
+``rst_n`` comes from a top register in both modes and is synchronous.
+
+Checks
+------
+
+``make synth-timing-LEVEL`` reads the constraints of both modes with OpenSTA on
+the synthesized netlist of the level at the slow corner, without wire loads,
+and runs ``check_setup -verbose``. Two limits of that check are known. OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1, so
+in ``shift`` mode the registers behind clock gates are untimed there (the
+sign-off command times them). At the top, the partitions are black boxes until
+their timing views exist, so the endpoints behind partition pins are reported
+as unconstrained.

@@ -1,0 +1,31 @@
+# usage: sta -no_init -exit flow/lib/synth_timing.tcl, with SYNTH_TOP, SYNTH_OUT and SYNTH_MODE set
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set mode $::env(SYNTH_MODE)
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+foreach vt {LVT SLVT RVT} {
+    foreach file [glob $kit/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+        read_liberty $file
+    }
+}
+read_liberty $kit/fakeram_256x128.lib
+read_liberty $kit/fakeregfile_128x64.lib
+read_verilog $out/synth.v
+link_design $top
+read_sdc constraints/$top/$mode.sdc
+
+set report $out/synth_timing_$mode.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary > $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
+
+# deepest logic between registers
+set registers [all_registers]
+report_checks -path_delay max -from $registers -to $registers -fields {fanout} -digits 1 >> $report
+
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+check_setup -verbose >> $report

@@ -269,6 +269,32 @@ proc check_layers {level allowed_pins allowed_straps} {
     }
 }
 
+# the signal layers that the level's flow scripts give the router and the placer
+proc check_layer_setting {level highest} {
+    set found {}
+    foreach file [lsort [glob -nocomplain flow/$level/*.tcl flow/lib/*.tcl]] {
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\s*set_routing_layers\s.*-signal\s+\{?(M[0-9])-(M[0-9])} $line -> low high]} {
+                lappend found [list $file $low $high]
+            }
+        }
+        close $handle
+    }
+    if {[llength $found] == 0} {
+        fail routing-layers "$level flow settings" "no set_routing_layers -signal in flow/$level or flow/lib"
+        return
+    }
+    foreach entry $found {
+        lassign $entry file low high
+        if {$high ne $highest} {
+            fail routing-layers "$level $file" "signal routing $low to $high, the top layer must be $highest"
+        } else {
+            pass routing-layers "$level $file" "signal routing $low to $high"
+        }
+    }
+}
+
 # partition
 set port_db [expr {[info exists env(PORT_DB)] ? $env(PORT_DB) : "build/voq_port/place.odb"}]
 if {![file exists $port_db]} {
@@ -365,6 +391,7 @@ foreach end $ends {
 
 # routing layers and straps
 check_layers voq_port {M1 M2 M3 M4 M5 M6} {M1 M2 M3 M4 M5 M6}
+check_layer_setting voq_port M6
 
 # the m6 straps lie on the m8 grid and their pitch divides the row pitch, so the top's m8 straps land on both rows
 set row_pitch 146.0
@@ -546,8 +573,9 @@ if {[file exists $top_db]} {
 
     check_layers hihi_voq {M1 M2 M3 M4 M5 M6 M7} {M1 M2 M5 M6 M8 M9}
 } else {
-    puts "note: $top_db does not exist, so the top's rules were not checked"
+    puts "note: $top_db does not exist, so the top's placement was not checked"
 }
+check_layer_setting hihi_voq M7
 
 foreach key $pending {
     if {[regexp {^(partition|top|pll|scan|routing)-} $key] && ![dict exists $held $key]} {

@@ -15,7 +15,7 @@ SYNTH_BLACKBOX_hihi_voq := voq_port
 # rtl of a level: the rtl/ entries of its design json, else every file in rtl/
 SYNTH_DESIGN_voq_port := designs/voq_port.json
 SYNTH_DESIGN_hihi_voq := design.json
-synth_files = $(if $(wildcard $(SYNTH_DESIGN_$(1))),$(filter rtl/%,$(shell jq -r '.files[]' $(SYNTH_DESIGN_$(1)))),$(wildcard rtl/*.sv))
+synth_files = $(shell tclsh flow/lib/synth_files.tcl $(SYNTH_DESIGN_$(1)))
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix synth-timing-,$(SYNTH_LEVELS)) synth-force
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
@@ -35,7 +35,7 @@ $(SYNTH_LIB)/inputs.md5: synth-force
 .PRECIOUS: $(BUILD)/%/synth.md5
 $(BUILD)/%/synth.md5: $(SYNTH_LIB)/inputs.md5 synth-force
 	@mkdir -p $(@D)
-	@(md5sum $(call synth_files,$*) flow/synth.tcl $(SYNTH_LIB)/inputs.md5; echo $(SYNTH_DELAY_PS) $(SYNTH_BLACKBOX_$*)) > $@.new
+	@(md5sum $(call synth_files,$*) flow/synth.tcl flow/lib/synth_files.tcl $(SYNTH_LIB)/inputs.md5; echo $(SYNTH_DELAY_PS) $(SYNTH_BLACKBOX_$*)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_LIB)/done: $(SYNTH_LIB)/inputs.md5
@@ -51,8 +51,13 @@ $(BUILD)/%/synth.v $(BUILD)/%/synth_stat.txt: $(BUILD)/%/synth.md5 $(SYNTH_LIB)/
 # one sta session a mode, since a session keeps the constraints it has read
 define synth_timing_rule
 $$(BUILD)/%/synth_timing_$(1).txt: $$(BUILD)/%/synth.v constraints/%/$(1).sdc constraints/common.sdc flow/lib/synth_timing.tcl
-	FLOW_HOME=$$(FLOW_HOME) SYNTH_TOP=$$* SYNTH_OUT=$$(BUILD)/$$* SYNTH_MODE=$(1) \
+	FLOW_HOME=$$(FLOW_HOME) SYNTH_TOP=$$* SYNTH_OUT=$$(BUILD)/$$* SYNTH_MODE=$(1) SYNTH_MODELS="$$(SYNTH_MODELS_$$*)" \
 	sta -no_init -no_splash -exit flow/lib/synth_timing.tcl > $$(BUILD)/$$*/synth_timing_$(1).log 2>&1
 	grep -E "^(wns|tns|worst)|^Warning" $$@
 endef
 $(foreach mode,func shift,$(eval $(call synth_timing_rule,$(mode))))
+
+# the top is timed through a model of the partition written from its synthesized netlist
+SYNTH_MODELS_hihi_voq := $(BUILD)/voq_port/synth_model.lib
+$(BUILD)/voq_port/synth_model.lib: $(BUILD)/voq_port/synth_timing_func.txt ;
+$(BUILD)/hihi_voq/synth_timing_func.txt $(BUILD)/hihi_voq/synth_timing_shift.txt: $(SYNTH_MODELS_hihi_voq)

@@ -1,5 +1,3 @@
-# usage: tclsh flow/lib/synth_liberty.tcl KIT_LIB_DIR OUT_DIR SLVT_AREA_WEIGHT
-
 lassign $argv kit_dir out_dir slvt_weight
 file mkdir $out_dir
 

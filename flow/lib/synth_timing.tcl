@@ -1,5 +1,3 @@
-# usage: sta -no_init -exit flow/lib/synth_timing.tcl, with SYNTH_TOP, SYNTH_OUT and SYNTH_MODE set
-
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set mode $::env(SYNTH_MODE)
@@ -12,6 +10,11 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $kit/fakeram_256x128.lib
 read_liberty $kit/fakeregfile_128x64.lib
+
+# timing models of the black boxes, from their own synthesis
+foreach model $::env(SYNTH_MODELS) {
+    read_liberty $model
+}
 read_verilog $out/synth.v
 link_design $top
 read_sdc constraints/$top/$mode.sdc
@@ -29,3 +32,8 @@ report_wns >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
 check_setup -verbose >> $report
+
+# a model of this level for the one above, before any layout exists
+if {$mode eq "func"} {
+    write_timing_model -library_name ${top}_synth -cell_name $top $out/synth_model.lib
+}

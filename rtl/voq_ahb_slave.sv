@@ -1,0 +1,100 @@
+module voq_ahb_slave (
+    input  logic        clk,
+    input  logic        chip_rst_n,
+    input  logic        ahb_hsel,
+    input  logic [15:0] ahb_haddr,
+    // sequential and nonsequential transfers are served alike
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [1:0]  ahb_htrans,
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic        ahb_hwrite,
+    input  logic [2:0]  ahb_hsize,
+    input  logic [31:0] ahb_hwdata,
+    input  logic        ahb_hready,
+    output logic        ahb_hreadyout,
+    output logic        ahb_hresp,
+    output logic [31:0] ahb_hrdata,
+    input  logic [7:0]  port_in_reset,
+    output logic [9:0]  word_offset,
+    output logic        reg_write,
+    input  logic [31:0] reg_read_data,
+    output logic        bus_valid,
+    output logic        access_write,
+    output logic [2:0]  bus_port,
+    output logic [31:0] bus_write_data,
+    input  logic [31:0] bus_read_data
+);
+
+    logic        transfer;
+    logic [15:0] window_error;
+    logic        bad_access;
+    logic        top_window;
+    logic        top_start;
+    logic        read_start;
+    logic        write_start;
+    logic        top_pending;
+    logic        write_pending;
+    logic        error_first;
+    logic        bus_read;
+    logic [3:1]  read_wait;
+
+    // address phase
+    assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+    assign window_error = {7'h7f, port_in_reset, 1'b0};
+    assign bad_access = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | window_error[ahb_haddr[15:12]];
+    assign top_window = ahb_haddr[15:12] == 4'd0;
+    assign top_start = transfer & ~bad_access & top_window;
+    assign read_start = transfer & ~bad_access & ~top_window & ~ahb_hwrite;
+    assign write_start = transfer & ~bad_access & ~top_window & ahb_hwrite;
+
+    always_ff @(posedge clk) begin
+        if (transfer) begin
+            access_write <= ahb_hwrite;
+            word_offset <= ahb_haddr[11:2];
+            bus_port <= ahb_haddr[14:12] - 3'd1;
+        end
+    end
+
+    // access state
+    // a port write goes out on the register bus one edge after its address
+    // phase, when the write data has been sampled
+    assign bus_read = bus_valid & ~access_write;
+
+    always_ff @(posedge clk) begin
+        if (!chip_rst_n) begin
+            top_pending <= 1'b0;
+            write_pending <= 1'b0;
+            bus_valid <= 1'b0;
+            read_wait <= 3'b000;
+        end else begin
+            top_pending <= top_start;
+            write_pending <= write_start;
+            bus_valid <= read_start | write_pending;
+            read_wait <= {read_wait[2:1], bus_read};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bus_write_data <= ahb_hwdata;
+    end
+
+    assign reg_write = top_pending & access_write;
+
+    // response
+    assign error_first = ahb_hresp & ~ahb_hreadyout;
+
+    always_ff @(posedge clk) begin
+        if (!chip_rst_n) begin
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b0;
+        end else begin
+            ahb_hreadyout <= ~transfer & ~bus_read & ~read_wait[1] & ~read_wait[2];
+            ahb_hresp <= transfer ? bad_access : error_first;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ahb_hrdata <= ({32{top_pending & ~access_write}} & reg_read_data) | ({32{read_wait[3]}} & bus_read_data);
+    end
+
+endmodule

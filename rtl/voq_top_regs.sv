@@ -13,16 +13,16 @@ module voq_top_regs (
     output logic            irq
 );
 
-    logic       enable_select;
-    logic       soft_reset_select;
-    logic       crc_errors_select;
-    logic       status_select;
-    logic       irq_enable_select;
-    logic       resync_select;
-    logic [7:0] resync_port;
+    logic        enable_select;
+    logic        soft_reset_select;
+    logic        crc_errors_select;
+    logic        status_select;
+    logic        irq_enable_select;
+    logic        resync_select;
+    logic [7:0]  resync_port;
     logic [15:0] crc_errors;
-    logic [1:0] irq_status;
-    logic [1:0] irq_enable;
+    logic [1:0]  irq_status;
+    logic [1:0]  irq_enable;
 
     // decode
     assign enable_select = word_offset == 10'd0;
@@ -41,9 +41,9 @@ module voq_top_regs (
             irq_enable <= 2'b00;
         end else begin
             if (write_enable && enable_select)
-                port_enable <= write_data[7:0];
+                port_enable <= write_data;
             if (write_enable && soft_reset_select)
-                soft_reset <= write_data[7:0];
+                soft_reset <= write_data;
             if (write_enable && irq_enable_select)
                 irq_enable <= write_data[1:0];
         end
@@ -54,7 +54,7 @@ module voq_top_regs (
             if (!chip_rst_n)
                 resync_cycles[p] <= 8'd24;
             else if (write_enable && resync_select && resync_port[p])
-                resync_cycles[p] <= write_data[7:0];
+                resync_cycles[p] <= write_data;
         end
     end
 

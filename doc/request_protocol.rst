@@ -104,8 +104,7 @@ The check is made ahead of the grant register, so ``deq_valid`` and
 ``deq_queue`` reach the buffer straight from flip-flops written at edge p. The
 buffer needs about half of the next cycle for its head lookup. The grant pins
 arrive about 0.35 ns into the cycle, and the check is a select of one FIFO
-head bit by ``gnt_queue`` and an AND with flags that come from registers,
-about seven gate levels.
+head bit by ``gnt_queue`` and an AND with flags that come from registers.
 
 An accepted grant removes the oldest request of its queue and one cell from
 ``length`` at edge p + 1, so ``QUEUE_LENGTH`` shows it from p + 1. The next
@@ -170,7 +169,9 @@ resync and grant for one port in one word       cannot happen (one entry per por
                                                 requests that cell again from the reloaded ``pending``
 resync at the edge that writes a clear          merged into that clear and counted
 resync inside the window                        new clear at the next edge, window restarts
-grant in the word after an accepted grant       ignored and counted
+grant in the word after an accepted grant       ignored and counted. The arbiter has then given up a
+                                                request that the port still holds, and the two disagree
+                                                until the next resync
 grant for a queue from ``NUM_QUEUES`` to 62     ignored and counted
 pick ready at a clear or inside the window      clear written, no request, the queue stays eligible
 counter event at the edge of a clearing write   the counter is 1 after that edge
@@ -233,10 +234,10 @@ Timing
 ======================================== =========================================================
 path                                     arrangement
 ======================================== =========================================================
-grant pins to grant register             check ahead of the register, about seven levels after a
-                                         0.35 ns arrival, ``deq_valid`` straight from a flip-flop
+grant pins to grant register             check ahead of the register, ``deq_valid`` straight from
+                                         a flip-flop
 eligibility to request register          registered eligibility, then the search, the FIFO shift
-                                         and the ``pending`` update in one cycle, about twelve levels
+                                         and the ``pending`` update in one cycle
 queue state                              one clock gate per queue, enabled from registered
                                          eligibility, the grant register, the join inputs, a
                                          pending clear and reset. ``scan_en`` is the test enable
@@ -244,8 +245,24 @@ window and clear                         flags from registers, ready before the 
 ``QUEUE_LENGTH`` read                    address register, then the select into ``csr_rdata``
 ======================================== =========================================================
 
-The clock gate enable is a superset of every change to that queue, because a
-request can only go to a queue that was registered as eligible.
+The clock gate enable covers every change to its queue, because a request can
+only go to a queue that was registered as eligible.
+
+A trial synthesis of the request controller alone (yosys and abc with the
+slow-corner libraries, ideal clock, no wires, 32 queues) gave these paths.
+They are estimates until the partition is placed.
+
+======================================== ============ ============== ===========
+path                                     cells deep   arrival (ps)   slack (ps)
+======================================== ============ ============== ===========
+pick to ``pending`` (deepest)            16           829            241
+grant pins to grant register             9            639            422
+join inputs to a queue's clock gate      7            378            649
+======================================== ============ ============== ===========
+
+The grant path counts from an input delay of 350 ps and the join path from
+150 ps. The controller came to
+7,838 cells, 1,209 of them flip-flops and 32 clock gates.
 
 Protocol model
 --------------

@@ -32,9 +32,9 @@ CRC-8                 ``voq_crc8``           in the framer     0
                                              and the deframer
 ===================== ====================== ================= ==========
 
-The top's own logic is 594 flip-flops and about 1,150 generic gates before
-technology mapping, far below the 15,000 cells that the specification allows
-for the top. The scan chains 0 and 1 are the top's own and hold about 300
+Synthesized with the project's settings and the partitions as black boxes,
+the top's own logic is 2,264 cells, 594 of them flip-flops, far below the
+15,000 cells that the specification allows for the top. The scan chains 0 and 1 are the top's own and hold about 300
 flip-flops each.
 
 The west group sits next to the AHB-Lite pins on the west edge, so the slave's
@@ -215,6 +215,17 @@ it at 0 when it is not answering a read, so the OR needs no select. The OR tree
 lies on the longest path of the top, from the pins of port 6 or 7 back to the
 west of the strip. It has three OR levels, which the timing budgets give 60 ps,
 and the slave adds one AND-OR level in front of ``ahb_hrdata``.
+
+CRC-8
+-----
+
+``voq_crc8`` computes the CRC of the interface specification in parallel form.
+Each of the eight CRC bits is the parity of 26 to 32 data bits, selected by a
+fixed mask, and bits 6 and 2 are inverted because the word of all zeros has
+the CRC 0x44. Each bit is therefore one balanced tree of five XOR levels. The
+serial form, written as a loop over the 56 bits, synthesizes into a chain of
+more than 20 XOR levels, which the logic optimization does not rebalance while
+it meets its delay target.
 
 Request framer
 --------------

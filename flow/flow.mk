@@ -1,0 +1,85 @@
+# floorplan, placement and views of the partition voq_port, and the stages of the top hihi_voq
+
+# four threads in every session, so that a stage repeats exactly
+OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+FLOW_LIB := $(filter-out flow/lib/synth_%,$(wildcard flow/lib/*.tcl))
+
+PORT_BUILD ?= $(BUILD)/voq_port
+PORT_NETLIST ?= $(PORT_BUILD)/synth.v
+PORT_SDC ?= constraints/voq_port/func.sdc
+export PORT_BUILD PORT_NETLIST PORT_SDC
+
+TOP_BUILD := $(BUILD)/hihi_voq
+PORT_CORNERS := slow typical fast
+PORT_VIEWS := $(PORT_BUILD)/abstract/voq_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_BUILD)/abstract/voq_port_$(corner).lib)
+
+.PHONY: floorplan-voq_port place-voq_port abstract-voq_port picture-voq_port
+.PHONY: floorplan-hihi_voq place-hihi_voq groute-hihi_voq flow-force
+
+floorplan-voq_port: $(PORT_BUILD)/floorplan.odb
+place-voq_port: $(PORT_BUILD)/place.odb
+abstract-voq_port: $(PORT_VIEWS)
+picture-voq_port: $(PORT_BUILD)/place.png
+
+floorplan-hihi_voq: $(TOP_BUILD)/floorplan.odb
+place-hihi_voq: $(TOP_BUILD)/place.odb
+groute-hihi_voq: $(TOP_BUILD)/groute.odb
+
+# a stage's stamp is rewritten only when the content of its inputs changes, so a file that is
+# touched but not changed reruns nothing
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out flow-force,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# one session a stage, its log beside its database
+define run_stage
+	set -o pipefail; $(2) $(OPENROAD) $(1) 2>&1 | tee $(3)
+endef
+
+PORT_SETUP := flow/voq_port/setup.tcl $(FLOW_LIB) $(PORT_SDC) constraints/common.sdc
+
+$(PORT_BUILD)/floorplan.md5: $(PORT_NETLIST) $(PORT_SETUP) flow/voq_port/floorplan.tcl flow/voq_port/pdn.tcl flow-force
+	$(content_stamp)
+
+$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/floorplan.md5
+	$(call run_stage,flow/voq_port/floorplan.tcl,,$(PORT_BUILD)/floorplan.log)
+
+$(PORT_BUILD)/place.md5: $(PORT_BUILD)/floorplan.odb $(PORT_SETUP) flow/voq_port/place.tcl flow/voq_port/scan.tcl flow-force
+	$(content_stamp)
+
+$(PORT_BUILD)/place.odb $(PORT_BUILD)/place.def &: $(PORT_BUILD)/place.md5
+	$(call run_stage,flow/voq_port/place.tcl,,$(PORT_BUILD)/place.log)
+
+$(PORT_BUILD)/place.png: $(PORT_BUILD)/place.def flow/lib/picture.py
+	$(PYTHON_EXE) flow/lib/picture.py $< $@
+
+# each view in a session of its own, since a session with several corners gives every view the
+# slow corner's clock to output
+$(PORT_BUILD)/abstract.md5: $(PORT_BUILD)/place.odb $(PORT_SETUP) flow/voq_port/abstract.tcl flow-force
+	$(content_stamp)
+
+$(PORT_BUILD)/abstract/voq_port.lef: $(PORT_BUILD)/abstract.md5
+	@mkdir -p $(@D)
+	$(call run_stage,flow/voq_port/abstract.tcl,ABSTRACT_VIEW=lef,$(PORT_BUILD)/abstract/lef.log)
+
+$(PORT_BUILD)/abstract/voq_port_%.lib: $(PORT_BUILD)/abstract.md5
+	@mkdir -p $(@D)
+	$(call run_stage,flow/voq_port/abstract.tcl,ABSTRACT_VIEW=$*,$(PORT_BUILD)/abstract/$*.log)
+
+# the top's stages, each reading the database of the one before
+TOP_SETUP := $(wildcard flow/hihi_voq/*.tcl) $(FLOW_LIB) constraints/hihi_voq/func.sdc constraints/common.sdc
+
+$(TOP_BUILD)/floorplan.md5: $(TOP_BUILD)/synth.v $(PORT_VIEWS) $(TOP_SETUP) flow-force
+	$(content_stamp)
+
+$(TOP_BUILD)/place.md5: $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) flow-force
+	$(content_stamp)
+
+$(TOP_BUILD)/groute.md5: $(TOP_BUILD)/place.odb $(TOP_SETUP) flow-force
+	$(content_stamp)
+
+$(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.md5
+	$(call run_stage,flow/hihi_voq/$*.tcl,,$(TOP_BUILD)/$*.log)

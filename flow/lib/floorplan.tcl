@@ -1,0 +1,51 @@
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# lower left corner in microns, fixed so that no later step moves it
+proc fix_macro {inst x y orientation} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# port names matching a pattern, bus bits in index order
+proc ports_in_order {pattern} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$port getName]]} {
+            lappend names [$port getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# one pin per track step along a north or south edge, on a vertical layer
+proc place_pin_row {names layer edge x_start step} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set depth 0.2
+    if {$edge eq "south"} {
+        set y [expr {[$die yMin] / double($dbu) + $depth / 2}]
+    } else {
+        set y [expr {[$die yMax] / double($dbu) - $depth / 2}]
+    }
+    set x $x_start
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.024 $depth] -placed_status
+        set x [expr {$x + $step}]
+    }
+    return $x
+}

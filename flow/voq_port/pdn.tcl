@@ -1,0 +1,24 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, straps on M5 and M6, and the M6 straps are the partition's supply pins.
+# M6 straps have a pitch of 5.84 um (73 M8 tracks, a 25th of the 146 um row pitch of the top). VSS
+# centres lie at y = 2.036 + 5.84 k and VDD 2.88 um above, so both stay on M8 tracks in either row.
+# M5 straps have a pitch of 5.4 um, VSS centres at x = 2.9 + 5.4 k and VDD 2.7 um east. each set is
+# symmetric about the centre line (x = 65), so a mirrored copy has its straps in the same places.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.82
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.592 -pitch 5.84 -offset 0.956
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the macros' supply pins are M4 bars under the M5 straps
+define_pdn_grid -name macros -macro -voltage_domains CORE -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

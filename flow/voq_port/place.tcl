@@ -1,0 +1,22 @@
+source flow/voq_port/setup.tcl
+
+read_db $build_dir/floorplan.odb
+read_kit_liberty slow
+source flow/lib/rc.tcl
+read_constraints $sdc
+set_kit_dont_use
+
+# the clock stays ideal until the tree is built
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+source flow/voq_port/scan.tcl
+
+repair_placement
+
+global_connect
+check_macros
+check_supplies
+check_legal
+check_constraints
+report_stage place
+write_def $build_dir/place.def
+save_stage place

@@ -1,0 +1,12 @@
+set design voq_port
+set build_dir [expr {[info exists ::env(PORT_BUILD)] ? $::env(PORT_BUILD) : "build/voq_port"}]
+set netlist [expr {[info exists ::env(PORT_NETLIST)] ? $::env(PORT_NETLIST) : "$build_dir/synth.v"}]
+set sdc [expr {[info exists ::env(PORT_SDC)] ? $::env(PORT_SDC) : "constraints/voq_port/func.sdc"}]
+
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/place.tcl
+suppress_message STA 1212
+file mkdir $build_dir

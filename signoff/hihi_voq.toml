@@ -20,7 +20,7 @@ sdc = ["constraints/hihi_voq/shift.sdc"]
 name = "voq_port"
 lef = "build/voq_port/abstract/voq_port.lef"
 gds = "build/voq_port/final.gds"
-lib = { SS = "build/voq_port/abstract/voq_port_SS.lib", TT = "build/voq_port/abstract/voq_port_TT.lib", FF = "build/voq_port/abstract/voq_port_FF.lib" }
+lib = { slow = "build/voq_port/abstract/voq_port_slow.lib", typical = "build/voq_port/abstract/voq_port_typical.lib", fast = "build/voq_port/abstract/voq_port_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -84,10 +84,10 @@ adds no depth.
 Let R be the request loop at the partition's pins: the number of edges from
 the edge that writes a request into ``req_valid`` to the first edge at which
 its grant can be sampled on ``gnt_valid``. At the arbiter's round trip of 16,
-with two request stages and two grant stages in the top, R is 20. A backlogged
-queue is granted in every second cycle once R/2 = 10 requests are outstanding,
-so ``REQ_DEPTH`` = 16 keeps its lane full with six requests in hand for a
-slower arbiter.
+with two request stages and two grant stages in the top, R is 20. A request
+stays in its FIFO until one edge after its grant, so a backlogged queue that is
+granted in every second cycle holds R/2 + 1 = 11 requests, and ``REQ_DEPTH`` =
+16 keeps its lane full with five in hand for a slower arbiter.
 
 Grants
 ------

@@ -2,7 +2,8 @@
 
 comma := ,
 CI_CHECKS := lock$(comma)design$(comma)bench
-STEP_SECONDS ?= 3600
+CI_STEP_SECONDS ?= 3600
+SIGNOFF_STEP_SECONDS ?= 36000
 
 .PHONY: check-floorplan early-voq_port early-hihi_voq ci signoff
 .PHONY: ci-signoff-hihi_voq ci-signoff-voq_port signoff-voq_port signoff-hihi_voq
@@ -43,7 +44,7 @@ define run_steps
 	@passed=0; failed=0; \
 	for step in $(1); do \
 		echo "step $$step"; \
-		if timeout $(STEP_SECONDS) $(MAKE) --no-print-directory $$step; then \
+		if timeout $(2) $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
 		else \
 			echo "step $$step failed"; \
@@ -57,12 +58,12 @@ endef
 CI_STEPS := ci-signoff-hihi_voq ci-signoff-voq_port place-voq_port early-voq_port synth-hihi_voq early-hihi_voq check-floorplan
 
 ci:
-	$(call run_steps,$(CI_STEPS))
+	$(call run_steps,$(CI_STEPS),$(CI_STEP_SECONDS))
 
 # hours long, outside ci: both levels from nothing, then the command and the own scripts
-SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_voq signoff-hihi_voq check-floorplan
+SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_voq signoff-hihi_voq check-floorplan xcheck
 
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "make signoff needs a clean checkout: commit or remove the changes first"; exit 1; }
 	rm -rf $(BUILD)/voq_port $(BUILD)/hihi_voq
-	$(call run_steps,$(SIGNOFF_STEPS))
+	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_STEP_SECONDS))

@@ -123,7 +123,7 @@ proc output_net {inst} {
     return NULL
 }
 
-# the next scan input, block pin or scan output behind a net, through buffers and inverters
+# the next scan input, partition scan input or scan output behind a net, through buffers and inverters
 proc chain_next {net} {
     set found {}
     set nets [list $net]
@@ -133,7 +133,7 @@ proc chain_next {net} {
             continue
         }
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[string match scan_out* [$bterm getName]]} {
                 lappend found [list port [$bterm getName]]
             }
         }
@@ -145,7 +145,7 @@ proc chain_next {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[[$inst getMaster] isBlock]} {
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
                 lappend found [list block "[$inst getName]/$pin"]
             } elseif {[passes_on $inst]} {
                 lappend nets [output_net $inst]
@@ -282,15 +282,15 @@ proc check_layer_setting {level highest} {
         close $handle
     }
     if {[llength $found] == 0} {
-        fail routing-layers "$level flow settings" "no set_routing_layers -signal in flow/$level or flow/lib"
+        fail flow-layers "$level flow settings" "no set_routing_layers -signal in flow/$level or flow/lib"
         return
     }
     foreach entry $found {
         lassign $entry file low high
         if {$high ne $highest} {
-            fail routing-layers "$level $file" "signal routing $low to $high, the top layer must be $highest"
+            fail flow-layers "$level $file" "signal routing $low to $high, the top layer must be $highest"
         } else {
-            pass routing-layers "$level $file" "signal routing $low to $high"
+            pass flow-layers "$level $file" "signal routing $low to $high"
         }
     }
 }
@@ -578,7 +578,7 @@ if {[file exists $top_db]} {
 check_layer_setting hihi_voq M7
 
 foreach key $pending {
-    if {[regexp {^(partition|top|pll|scan|routing)-} $key] && ![dict exists $held $key]} {
+    if {[regexp {^(partition|top|pll|scan|routing|flow)-} $key] && ![dict exists $held $key]} {
         puts "note: the pending row $key covers no miss of this check, so it can be removed"
     }
 }

@@ -59,6 +59,15 @@ output_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# scan ports carry no functional path, but keep a delay so that no endpoint is unconstrained
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -22,7 +22,7 @@ module voq_port_csr #(
 
     localparam int COUNTERS = 6;
 
-    // word offsets: counters at 1 to 6, QUEUE_LENGTH at 0x40 + q
+    // counters sit at word offsets 1 to 6 and queue lengths at 0x40 + q
     localparam logic [9:0] STATUS_OFFSET = 10'h000;
     localparam logic [3:0] LENGTH_BLOCK  = 4'h1;
 

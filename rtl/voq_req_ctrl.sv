@@ -54,7 +54,7 @@ module voq_req_ctrl #(
     logic [NUM_QUEUES-1:0] push;
     logic                  push_any;
 
-    // bit i is set when any bit below i is set
+    // or of all lower bits
     function automatic logic [NUM_QUEUES-1:0] lower_any(input logic [NUM_QUEUES-1:0] bits);
         logic [NUM_QUEUES-1:0] result;
         result = bits << 1;
@@ -216,9 +216,9 @@ module voq_req_ctrl #(
             end
         end
 
-        assign fifo_head[q]               = fifo[0];
-        assign ready[q]                   = (pending != 9'd0) & ~fifo[REQ_DEPTH-1];
-        assign queue_length[9*q +: 9]     = length;
+        assign fifo_head[q]           = fifo[0];
+        assign ready[q]               = (pending != 9'd0) & ~fifo[REQ_DEPTH-1];
+        assign queue_length[9*q +: 9] = length;
     end
 
 endmodule

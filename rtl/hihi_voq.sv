@@ -23,7 +23,7 @@ module hihi_voq (
     output logic          ahb_irq,
     input  logic          scan_en,
     input  logic          test_mode,
-    // scan_in[1:0] feed the top's own chains, which are stitched after synthesis
+    // scan_in[1:0] have no reader until the flow stitches chains 0 and 1
     // verilator lint_off UNUSEDSIGNAL
     input  logic [97:0]   scan_in,
     // verilator lint_on UNUSEDSIGNAL
@@ -362,7 +362,7 @@ module hihi_voq (
         .scan_out          (scan_out[97:86])
     );
 
-    // the top's own chains 0 and 1 are stitched after synthesis
+    // top's own chains
     assign scan_out[1:0] = 2'b00;
 
 endmodule

@@ -118,7 +118,7 @@ queue number at 0. Examples:
 content                       whole word
 ============================= ======================
 no valid entry                ``4400000000000000``
-port p with queue p          ``5c8f1a2c4870a0c0``
+port p with queue p           ``5c8f1a2c4870a0c0``
 every port, code 63           ``48ffffffffffffff``
 port 2, queue 5               ``d600000000114000``
 ============================= ======================

@@ -179,16 +179,16 @@ by any write.
 
 Top registers (window 0):
 
-======= ====================== ====== ======= =========================================
-offset  name                   access reset   function
-======= ====================== ====== ======= =========================================
-0x000   ``PORT_ENABLE``        RW     0xFF    bit p lets port p take new cells
-0x004   ``PORT_SOFT_RESET``    RW     0x00    bit p holds port p in reset
-0x008   ``GNT_CRC_ERRORS``     RC     0       grant words dropped for a bad CRC
-0x00C   ``IRQ_STATUS``         W1C    0       bit 0 CRC error, bit 1 resync entry
-0x010   ``IRQ_ENABLE``         RW     0       enables for ``IRQ_STATUS``
-0x020+4p ``RESYNC_CYCLES``     RW     24      bits 7:0, ignore window of port p
-======= ====================== ====== ======= =========================================
+======== ====================== ====== ======= =========================================
+offset   name                   access reset   function
+======== ====================== ====== ======= =========================================
+0x000    ``PORT_ENABLE``        RW     0xFF    bit p lets port p take new cells
+0x004    ``PORT_SOFT_RESET``    RW     0x00    bit p holds port p in reset
+0x008    ``GNT_CRC_ERRORS``     RC     0       grant words dropped for a bad CRC
+0x00C    ``IRQ_STATUS``         W1C    0       bit 0 CRC error, bit 1 resync entry
+0x010    ``IRQ_ENABLE``         RW     0       enables for ``IRQ_STATUS``
+0x020+4p ``RESYNC_CYCLES``      RW     24      bits 7:0, ignore window of port p
+======== ====================== ====== ======= =========================================
 
 ``ahb_irq`` is 1 after edge n when ``IRQ_STATUS & IRQ_ENABLE`` was nonzero
 before edge n.

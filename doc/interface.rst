@@ -163,6 +163,24 @@ again and restarts the resynchronisation, with a new clear. Every resync entry
 and dropped grant word is counted in the port's ``RESYNCS``. Grants ignored in
 the window are counted in ``GRANTS_IGNORED``.
 
+At the top's pins, for a resync entry or a dropped grant word sampled on
+``gnt_word`` at edge t, with N the port's ``RESYNC_CYCLES``:
+
+==================================================================== ==============
+event                                                                edge
+==================================================================== ==============
+clear entry of the port on ``req_word``                              after t + 5
+grants to the port ignored and counted (sampled on ``gnt_word``)     t + 1 to t + 1 + N
+a resync sampled at t + 1, merged into the same clear and counted    t + 1
+a resync that starts a new clear and window                          t + 2 to t + 1 + N
+first request of the port on ``req_word``, at the earliest           after t + 6 + N
+==================================================================== ==============
+
+After a reset the port behaves as if a resync had been sampled on
+``gnt_word`` at edge r + 3, without counting it in ``RESYNCS``. Here r is the
+first edge at which the partition samples its reset high (r = R + 3 after a
+chip reset, and B + 3 after a soft reset cleared by a write at B).
+
 ``RESYNC_CYCLES`` must cover the arbiter's round trip plus the subsystem's
 request and grant stages, 20 cycles at a round trip of 16. The reset value is
 24.
@@ -209,7 +227,7 @@ offset     name                   access function
 ========== ====================== ====== ================================================
 
 A cell joins its queue (a multicast cell the queue of its lowest leaf) at the
-edge after its header is taken. A multicast cell joins the queue of its next
+edge after its second beat is taken. A multicast cell joins the queue of its next
 leaf at the edge at which its first beat for the previous leaf is sampled on
 ``fab_data``. Cells that join one queue within
 three edges of each other may leave it in either order; otherwise a queue sends
@@ -235,8 +253,13 @@ ERROR                            after edge A            edge A + 2
 ================================ ======================= ==================================
 
 An ERROR response has ``ahb_hresp`` at 1 in both cycles of its data phase.
-Read data is valid in the last cycle of the data phase. Writes take effect in
-order: a read that follows a write returns the written or cleared value.
+Read data is valid in the last cycle of the data phase. A top register read
+returns the register as it stands after edge A, and a top register write takes
+effect at edge A + 1. A port register read returns the register as it stands
+after edge A + 2, and a port register write takes effect at edge A + 4. Writes
+therefore take effect in order. An event counted at the edge at which a write
+clears its counter is kept, so the counter then reads 1, and an event at the
+edge of a write that clears its ``IRQ_STATUS`` bit leaves the bit set.
 
 An access to port p's window gets ERROR while the port is in reset. Port p
 counts as in reset for an address phase at edge A when ``PORT_SOFT_RESET``
@@ -260,11 +283,10 @@ low, R the first that samples it high again):
 =================================================================== ==============
 event                                                               edge
 =================================================================== ==============
-``ahb_hreadyout`` low                                               after R0 + 2
 ``line_ready`` low on every port                                    after R0 + 3
 grants ignored on every port (sampled on ``gnt_word``)              from R0 + 1
 last fabric beat of a cell already granted                          by R0 + 9
-``ahb_hreadyout`` high, first address phase taken                   after R + 2, at R + 3
+address phase held and served as if sampled at R + 2                R + 1
 first port window address phase with OKAY                           R + 7
 ``line_ready`` high (free list built)                               after R + 138
 =================================================================== ==============
@@ -281,6 +303,14 @@ last fabric beat of a cell already granted                          by S + 9
 first port window address phase with OKAY                           B + 7
 ``line_ready`` high                                                 after B + 138
 =================================================================== ==============
+
+The AHB-Lite slave is held in reset from edge R0 + 2 to edge R + 1. While
+the bus is idle, ``ahb_hreadyout`` stays high through reset, as AHB-Lite
+requires. A master released with ``rst_n`` can start a transfer in the first
+cycle after reset ends: an address phase sampled at edge R + 1, the slave's
+last reset edge, is held with ``ahb_hreadyout`` low and served as if its
+address phase were at edge R + 2. An address phase sampled at an earlier edge
+of reset is answered with ERROR.
 
 A cell whose first beat was taken before ``line_ready`` fell is cut off. Its
 second beat, if the line still offers it after reset, has ``line_sop`` at 0
@@ -320,7 +350,8 @@ At the partition's pins, with edge e the first that samples ``rst_n`` low and
 edge r the first that samples it high:
 
 - ``line_ready`` is low after e, and grants sampled from e on are dropped
-  without being counted, and no request is sent after e.
+  without being counted, and no request is sent after e. All three stay off
+  until the partition is out of reset (edge r + 6), however short the reset.
 - The rest of the partition is held in reset at edges e + 6 to r + 5, so the
   read pipeline drains first. It takes its first values out of reset at edge
   r + 6, and writes its free list in the next 128 cycles, both link memories

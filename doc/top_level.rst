@@ -92,11 +92,10 @@ event                                                      edge
 ========================================================== ===============
 ``chip_rst_n`` low                                         after R0 + 1
 top registers in reset                                     R0 + 2 to R + 1
-``ahb_hreadyout`` low                                      after R0 + 2
 ``port_rst_n`` low on every port (partition's e = R0 + 3)  after R0 + 2
 ``req_word`` carries no entry                              after R0 + 3
 ``chip_rst_n`` high                                        after R + 1
-``ahb_hreadyout`` high                                     after R + 2
+address phase held for the first edge out of reset         R + 1
 ``port_rst_n`` high on every port (partition's r = R + 3)  after R + 2
 port windows answer OKAY                                   from R + 7
 ========================================================== ===============
@@ -131,8 +130,9 @@ leaves.
 ========================== ====== ====== ============================================
 register                   width  reset  function
 ========================== ====== ====== ============================================
-``ahb_hreadyout``          1      0      ready, low in every wait state
+``ahb_hreadyout``          1      1      ready, low in every wait state
 ``ahb_hresp``              1      0      ERROR, set at the address phase
+``held``                   1      0      address phase taken in reset
 ``ahb_hrdata``             32     none   read data, 0 when no read completes
 ``access_write``           1      none   the access is a write
 ``word_offset``            10     none   ``ahb_haddr[11:2]``
@@ -165,8 +165,21 @@ A + 5                              data phase ends
 ====== =========================== =========================== ============================= =============================
 
 ``ahb_hreadyout`` is written low at every address phase and high at the edge
-that ends the wait states. After reset it rises at the first edge at which the
-slave is out of reset, because no access is then pending. ``ahb_hresp`` is
+that ends the wait states.
+
+The reset values of ``ahb_hreadyout``, ``ahb_hresp`` and ``held`` are those
+they settle to in reset with the bus idle. In reset the address stage keeps
+working, so ``ahb_hreadyout`` stays high
+while the bus is idle, as AHB-Lite requires. An address phase taken in reset
+sets ``held`` and pulls ``ahb_hreadyout`` low. If the next edge is the first
+out of reset (the address phase was at R + 1, the last reset edge), the held
+access is served at that edge as if its address phase were there, from the
+decode registered with it (``held_top``, ``held_read``, ``held_write``,
+``held_error``). A master released with ``rst_n`` therefore loses no transfer.
+If the next edge is still in reset, the held access is answered with ERROR;
+a master that starts a transfer in reset breaks AHB-Lite, and it gets an
+error rather than a silent loss. Power-up state in ``held`` is cleared at the
+first reset edge. ``ahb_hresp`` is
 written with the ERROR decision at the address phase and kept until the edge
 that ends the data phase, so it is 1 in both cycles of an ERROR response.
 
@@ -306,10 +319,11 @@ takes effect, and returns the written value. Writes reach the partition in the
 order of their address phases.
 
 **An access during a reset.** An access to the window of a port that is in
-reset gets ERROR and puts nothing on the register bus. The slave is reset with
-the rest of the top at R0 + 2, so an access whose data phase is then open is
-abandoned with ``ahb_hreadyout`` low, and the master is expected to be reset by
-the same chip reset. A top register write whose address phase is at R0 still
+reset gets ERROR and puts nothing on the register bus. The slave's access
+state is reset with the rest of the top at R0 + 2, so an access whose data
+phase is then open is abandoned, and the master is expected to be reset by the
+same chip reset. An address phase at the slave's last reset edge is held and
+served, as above. A top register write whose address phase is at R0 still
 writes its register at R0 + 1, and the chip reset then restores the reset
 value.
 

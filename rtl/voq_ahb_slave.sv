@@ -32,6 +32,16 @@ module voq_ahb_slave (
     logic        top_start;
     logic        read_start;
     logic        write_start;
+    logic        held;
+    logic        replay;
+    logic        held_top;
+    logic        held_read;
+    logic        held_write;
+    logic        held_error;
+    logic        begin_top;
+    logic        begin_read;
+    logic        begin_write;
+    logic        begin_error;
     logic        top_pending;
     logic        write_pending;
     logic        error_first;
@@ -52,8 +62,28 @@ module voq_ahb_slave (
             access_write <= ahb_hwrite;
             word_offset <= ahb_haddr[11:2];
             bus_port <= ahb_haddr[14:12] - 3'd1;
+            held_top <= top_start;
+            held_read <= read_start;
+            held_write <= write_start;
+            held_error <= bad_access;
         end
     end
+
+    // address phase at the last reset edge
+    // a master released with rst_n can start at the last edge of the slave's
+    // reset; that transfer is held and served at the first edge out of reset
+    always_ff @(posedge clk) begin
+        if (!chip_rst_n)
+            held <= transfer;
+        else
+            held <= 1'b0;
+    end
+
+    assign replay = held & chip_rst_n;
+    assign begin_top = replay ? held_top : top_start;
+    assign begin_read = replay ? held_read : read_start;
+    assign begin_write = replay ? held_write : write_start;
+    assign begin_error = replay ? held_error : transfer & bad_access;
 
     // access state
     // a port write goes out on the register bus one edge after its address
@@ -67,9 +97,9 @@ module voq_ahb_slave (
             bus_valid <= 1'b0;
             read_wait <= 3'b000;
         end else begin
-            top_pending <= top_start;
-            write_pending <= write_start;
-            bus_valid <= read_start | write_pending;
+            top_pending <= begin_top;
+            write_pending <= begin_write;
+            bus_valid <= begin_read | write_pending;
             read_wait <= {read_wait[2:1], bus_read};
         end
     end
@@ -83,13 +113,15 @@ module voq_ahb_slave (
     // response
     assign error_first = ahb_hresp & ~ahb_hreadyout;
 
+    // ready stays high through reset while the bus is idle, as AHB-Lite asks;
+    // a transfer held at an earlier reset edge than the last is answered with ERROR
     always_ff @(posedge clk) begin
         if (!chip_rst_n) begin
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b0;
+            ahb_hreadyout <= ~transfer & ~held;
+            ahb_hresp <= held | error_first;
         end else begin
-            ahb_hreadyout <= ~transfer & ~bus_read & ~read_wait[1] & ~read_wait[2];
-            ahb_hresp <= transfer ? bad_access : error_first;
+            ahb_hreadyout <= ~transfer & ~replay & ~bus_read & ~read_wait[1] & ~read_wait[2];
+            ahb_hresp <= begin_error | error_first;
         end
     end
 

@@ -39,6 +39,7 @@ module voq_port #(
 
     logic [5:0]                reset_chain;
     logic                      core_rst_n;
+    logic                      port_active;
 
     logic                      deq_valid;
     logic [5:0]                deq_queue;
@@ -64,13 +65,16 @@ module voq_port #(
 
     assign core_rst_n = reset_chain[5];
 
+    // a reset pulse shorter than the chain must not reopen the line before the core has been reset
+    assign port_active = rst_n & (&reset_chain);
+
     // buffer datapath
     voq_buffer #(
         .NUM_QUEUES (NUM_QUEUES)
     ) u_buffer (
         .clk            (clk),
         .rst_n          (core_rst_n),
-        .port_active    (rst_n),
+        .port_active    (port_active),
         .enable         (csr_enable),
         .scan_en        (scan_en),
         .line_valid     (line_valid),
@@ -101,7 +105,7 @@ module voq_port #(
     ) u_req_ctrl (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .port_active   (rst_n),
+        .port_active   (port_active),
         .scan_en       (scan_en),
         .gnt_valid     (gnt_valid),
         .gnt_queue     (gnt_queue),

@@ -74,10 +74,12 @@ of the subsystem are the 4 and 2 of each of the eight partitions. The macro
 views are typical only, so every timing figure that rests on them is an
 estimate and is timed with a 10% derate on the macros.
 
-A link word holds the next cell's buffer address (8 bits), the next cell's
-multicast and last-leaf flags (2 bits) and its remaining leaf mask
-(``NUM_QUEUES`` bits). The word has 64 bits, so ``NUM_QUEUES`` can grow to 54;
-the accepted range is 16 to 48.
+A link word holds the next cell's buffer address (8 bits) and the leaves of
+that cell still to be sent after the queue it is in (``NUM_QUEUES`` bits). A
+unicast cell and a multicast cell on its last leaf have no leaves left, so the
+multicast and last-leaf flags follow from the mask and are not stored. The
+word has 64 bits, so ``NUM_QUEUES`` can grow to 56; the accepted range is 16
+to 48.
 
 Per slot the link memory serves at most two reads (a dequeue and a free-list
 pop) and two writes (an append and either a free-list push or a multicast
@@ -140,9 +142,11 @@ requests at the next edge, and resets the rest of the partition six edges
 later. The six cycles let a granted cell finish both its fabric beats, so the
 crossbar never receives half a cell. After reset the partition writes its free
 list through both link memories in 128 cycles and only then raises
-``line_ready``. ``ahb_hreadyout`` is held low from the synchronized reset until
-the AHB-Lite slave is out of reset, so the first transfer after ``rst_n``
-rises is stretched, not lost. The exact cycle counts are in the interface
+``line_ready``. Line, grants and requests stay stopped until the partition
+is out of reset, however short the reset pulse. ``ahb_hreadyout`` stays high
+through reset while the bus is idle, as AHB-Lite requires, and an address
+phase at the slave's last reset edge is held and served at the first edge out
+of reset, so a master released with ``rst_n`` loses no transfer. The exact cycle counts are in the interface
 specification.
 
 All flip-flops have a synchronous reset or none, because the kit's scan
@@ -306,7 +310,12 @@ plan, and are part of this specification:
   fed at the M9 crossings.
 - A resync entry or dropped grant word inside the ignore window restarts it
   with a new clear.
-- ``ahb_hreadyout`` stays low after reset until the slave can take a transfer.
+- The AHB-Lite slave holds an address phase taken at its last reset edge and
+  serves it at the first edge out of reset.
+- A partition's line, grant and request gates stay closed through its whole
+  reset chain, so a short reset pulse cannot reopen them early.
+- A cell joins its queue only after its second beat is taken, so a grant can
+  never read bank 1 before the second beat is written.
 - Port register reads take four wait states, because the register bus is
   registered at the slave, at the hub and at both ends of the partition.
 

@@ -8,6 +8,15 @@ proc instances_of {master} {
     return [lsort -command compare_names $found]
 }
 
+# the one instance of a master whose name matches a pattern
+proc instance_named {master pattern} {
+    set found [lsearch -all -inline -glob [lmap inst [instances_of $master] {$inst getName}] $pattern]
+    if {[llength $found] != 1} {
+        stage_error "[llength $found] instances of $master match $pattern"
+    }
+    return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+
 proc compare_names {a b} {
     return [string compare -nocase [$a getName] [$b getName]]
 }

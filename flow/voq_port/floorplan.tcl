@@ -22,15 +22,17 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # each half of the beat is one facing pair, bank 0 mirrored with its pins east and bank 1 upright with
 # its pins west, so every write and read data bit of both banks meets in the channel between them.
 # the pairs stand back to back from the west core edge, so no short row is left beside a macro.
-lassign [instances_of fakeram_256x128] bank0_high bank0_low bank1_high bank1_low
 set ram_width 16.72
+
+# with 35% of the tracks a global route of the placed partition overflows first in these channels,
+# and with the usual 75% it has no overflow anywhere, so 15.12 um is kept
 set channel 15.12
 set ram_y [expr {$core_y0 + 23.76}]
 set x $core_x0
-foreach {facing upright} [list $bank0_low $bank1_low $bank0_high $bank1_high] {
-    fix_macro $facing $x $ram_y MY
+foreach half {low high} {
+    fix_macro [instance_named fakeram_256x128 *bank0*$half] $x $ram_y MY
     set x [expr {$x + $ram_width + $channel}]
-    fix_macro $upright $x $ram_y R0
+    fix_macro [instance_named fakeram_256x128 *bank1*$half] $x $ram_y R0
     set x [expr {$x + $ram_width}]
 }
 
@@ -39,8 +41,8 @@ foreach {facing upright} [list $bank0_low $bank1_low $bank0_high $bank1_high] {
 set link_width 8.36
 set link_height 33.6
 set link_y [expr {$core_y0 + 32.4}]
-foreach link [instances_of fakeregfile_128x64] {
-    fix_macro $link [expr {$core_x1 - $link_width}] $link_y R0
+foreach half {low high} {
+    fix_macro [instance_named fakeregfile_128x64 *$half] [expr {$core_x1 - $link_width}] $link_y R0
     set link_y [expr {$link_y + $link_height}]
 }
 check_macros

@@ -10,7 +10,7 @@ SIGNOFF_STEP_SECONDS ?= 36000
 
 # reads whatever is placed, so a missing database fails here instead of being rebuilt
 check-floorplan:
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	PORT_DB=$(BUILD)/voq_port/place.odb TOP_DB=$(BUILD)/hihi_voq/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # a run counts when it ends on PASS, OPEN or PARTIAL and has written its report
 define signoff_run

@@ -134,11 +134,13 @@ The partition's budgets follow from the top's, from the longest top wire of
 each interface and from the 20 ps balance. A top wire on M7 of 200 um has
 about 2.5 kOhm and 30 fF, under 40 ps, and a top port buffer adds about 30 ps
 at the slow corner, so a line or fabric bus (at most about 200 um between the
-top pin and the partition pin) is given 80 ps. The strip registers reach the
-farthest partition pin over about 580 um (``csr_enable`` from the top's
-registers west of the keep-out to port 7), which takes about 160 ps with a
-repeater every 150 um. A strip register (``DFFHQNx1``, LVT) has a
-clock-to-output delay of 52 ps and a setup time of 22 ps at the slow corner.
+top pin and the partition pin) is given 80 ps. The longest strip wires run
+about 600 um, from the port reset registers west of the keep-out to port 7 and
+from port 6 or 7 back to the read data register of the AHB-Lite slave, and take
+about 170 ps with a repeater every 150 um. The east group's request, grant and
+register bus wires are shorter (about 450 um at most). A strip register
+(``DFFHQNx1``, LVT) has a clock-to-output delay of 52 ps and a setup time of
+22 ps at the slow corner.
 
 ========================================= ===== ===== ===== ============================================
 ports                                     dir   max   min   derivation of the maximum
@@ -146,14 +148,14 @@ ports                                     dir   max   min   derivation of the ma
 ``line_*`` inputs                         in    500   -20   top 400, top wire 80, balance 20
 ``line_ready``                            out   550   -20   top 450, top wire 80, balance 20
 ``fab_valid``, ``fab_sop``, ``fab_data``  out   550   -20   top 450, top wire 80, balance 20
-``gnt_valid``, ``gnt_queue``              in    350   -20   balance 20, clock to output 52, wire 160,
-                                                            spare 118
+``gnt_valid``, ``gnt_queue``              in    350   -20   balance 20, clock to output 52, wire 170,
+                                                            spare 108
 ``csr_*`` inputs                          in    350   -20   as the grant inputs
 ``rst_n``                                 in    350   -20   as the grant inputs, from the port's reset
                                                             register
-``req_valid``, ``req_queue``              out   350   -45   wire 160, setup 22, balance 20, spare 148
-``csr_rdata``                             out   350   -45   wire 160, OR tree 60, setup 22, balance 20,
-                                                            spare 88
+``req_valid``, ``req_queue``              out   350   -45   wire 170, setup 22, balance 20, spare 138
+``csr_rdata``                             out   350   -45   wire 170, OR tree 60, the slave's AND-OR
+                                                            level 25, setup 22, balance 20, spare 53
 ``scan_en``, ``scan_in``                  in    550   -20   top 300, top wire 230, balance 20
 ``scan_out``                              out   550   -20   top 300, top wire 230, balance 20
 every input but ``clk``, ``shift`` mode   in    3250  -20   top 3000, top wire 230, balance 20
@@ -202,9 +204,11 @@ Checks
 
 ``make synth-timing-LEVEL`` reads the constraints of both modes with OpenSTA on
 the synthesized netlist of the level at the slow corner, without wire loads,
-and runs ``check_setup -verbose``. Two limits of that check are known. OpenSTA
-passes no clock edge through a clock gate whose test enable is held at 1, so
-in ``shift`` mode the registers behind clock gates are untimed there (the
-sign-off command times them). At the top, the partitions are black boxes until
-their timing views exist, so the endpoints behind partition pins are reported
-as unconstrained.
+and runs ``check_setup -verbose``. At the top, each partition is timed through
+a model written from the partition's synthesized netlist, whose clock tree arcs
+are dropped because that netlist has no tree yet. Two limits of this check are
+known. OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1, so in ``shift`` mode the registers behind clock gates are untimed
+there (the sign-off command times them). The scan outputs are tied low until
+the chains are stitched, so before scan insertion they are reported as
+unconstrained.

@@ -1,11 +1,11 @@
-# yosys synthesis of the partition and the top, slow corner, and a first timing look at each netlist
-
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_LEVELS := voq_port hihi_voq
 SYNTH_LIB := $(BUILD)/synth_lib
 
 # abc delay target and the area weight that keeps slvt to the critical paths
-SYNTH_DELAY_PS ?= 800
+# targets below 400 ps give the same partition netlist, and a weight of 1.0 lets slvt take 6% of its cells
+# for 46 ps on its one worst path
+SYNTH_DELAY_PS ?= 400
 SYNTH_SLVT_WEIGHT ?= 1.5
 
 # the top takes the partition as a black box, since it is hardened on its own
@@ -16,6 +16,7 @@ SYNTH_BLACKBOX_hihi_voq := voq_port
 SYNTH_DESIGN_voq_port := designs/voq_port.json
 SYNTH_DESIGN_hihi_voq := design.json
 synth_files = $(shell tclsh flow/lib/synth_files.tcl $(SYNTH_DESIGN_$(1)))
+synth_blackbox_files = $(if $(SYNTH_BLACKBOX_$(1)),$(call synth_files,$(SYNTH_BLACKBOX_$(1))))
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix synth-timing-,$(SYNTH_LEVELS)) synth-force
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
@@ -35,7 +36,8 @@ $(SYNTH_LIB)/inputs.md5: synth-force
 .PRECIOUS: $(BUILD)/%/synth.md5
 $(BUILD)/%/synth.md5: $(SYNTH_LIB)/inputs.md5 synth-force
 	@mkdir -p $(@D)
-	@(md5sum $(call synth_files,$*) flow/synth.tcl flow/lib/synth_files.tcl $(SYNTH_LIB)/inputs.md5; echo $(SYNTH_DELAY_PS) $(SYNTH_BLACKBOX_$*)) > $@.new
+	@(md5sum $(sort $(call synth_files,$*) $(call synth_blackbox_files,$*)) flow/synth.tcl flow/lib/synth_files.tcl $(SYNTH_LIB)/inputs.md5; \
+	echo $(SYNTH_DELAY_PS) $(SYNTH_BLACKBOX_$*)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_LIB)/done: $(SYNTH_LIB)/inputs.md5
@@ -44,7 +46,8 @@ $(SYNTH_LIB)/done: $(SYNTH_LIB)/inputs.md5
 
 $(BUILD)/%/synth.v $(BUILD)/%/synth_stat.txt: $(BUILD)/%/synth.md5 $(SYNTH_LIB)/done
 	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_LIB=$(SYNTH_LIB) \
-	SYNTH_FILES="$(call synth_files,$*)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) \
+	SYNTH_FILES="$(call synth_files,$*)" SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) \
+	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" SYNTH_BLACKBOX_FILES="$(call synth_blackbox_files,$*)" \
 	yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl
 	cat $(BUILD)/$*/synth_stat.txt
 

@@ -15,12 +15,13 @@ read_liberty -lib $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty -lib $kit/fakeram_256x128.lib
 read_liberty -lib $kit/fakeregfile_128x64.lib
 
-# hardened partitions as black boxes, from their own rtl
+# the hardened partition as a black box, from its own rtl
 set files $::env(SYNTH_FILES)
-foreach module $::env(SYNTH_BLACKBOX) {
-    read_slang --threads 4 --top $module {*}$files
-    blackbox $module
-    set files [lsearch -all -inline -not $files */$module.sv]
+set partition $::env(SYNTH_BLACKBOX)
+if {$partition ne ""} {
+    read_slang --threads 4 --top $partition {*}$::env(SYNTH_BLACKBOX_FILES)
+    blackbox $partition
+    set files [lsearch -all -inline -not $files */$partition.sv]
 }
 
 # elaboration
@@ -46,6 +47,17 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
+
+# one round of sop balancing after the first mapping, which shortens wide or-trees and compares
+# that the default script leaves as chains
+set delay $::env(SYNTH_DELAY_PS)
+set script $out/abc.script
+set channel [open $script w]
+puts $channel "strash; &get -n; &fraig -x; &put; scorr; dc2; strash"
+puts $channel "&get -n; &dch -f; &nf -D $delay"
+puts $channel "&st; &syn2; &if -g -K 6; &synch2; &nf -D $delay; &put"
+puts $channel "buffer; upsize -D $delay; dnsize -D $delay; stime -p"
+close $channel
 set liberty_args {}
 foreach group {AO INVBUF OA SIMPLE} {
     lappend liberty_args -liberty $lib/${group}_LVT_SS.lib -liberty $lib/${group}_SLVT_SS_weighted.lib
@@ -54,7 +66,7 @@ set dont_use {}
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* BUF*_ASAP7_75t_SL} {
     lappend dont_use -dont_use $pattern
 }
-abc -D $::env(SYNTH_DELAY_PS) -constr $constraints {*}$liberty_args {*}$dont_use
+abc -script $script -constr $constraints {*}$liberty_args {*}$dont_use
 opt_clean -purge
 
 # ties, port buffers and checks

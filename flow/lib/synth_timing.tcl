@@ -24,9 +24,14 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary >> $report
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
 
-# deepest logic between registers
+# deepest logic between registers, and the memories' read and write paths
 set registers [all_registers]
 report_checks -path_delay max -from $registers -to $registers -fields {fanout} -digits 1 >> $report
+set macros [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"]
+if {[llength $macros] > 0} {
+    report_checks -path_delay max -from $macros -fields {fanout} -digits 1 >> $report
+    report_checks -path_delay max -to $macros -fields {fanout} -digits 1 >> $report
+}
 
 report_wns >> $report
 report_tns >> $report
@@ -34,6 +39,34 @@ report_worst_slack -min >> $report
 check_setup -verbose >> $report
 
 # a model of this level for the one above, before any layout exists
+# the netlist has no clock tree yet, so the model's clock tree arcs (the unbuffered clock net) are dropped
+# and the model stays ideal like the partition's own timing
 if {$mode eq "func"} {
-    write_timing_model -library_name ${top}_synth -cell_name $top $out/synth_model.lib
+    write_timing_model -library_name ${top}_synth -cell_name $top $out/synth_model.lib.tmp
+    set channel [open $out/synth_model.lib.tmp]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set group {}
+    set depth 0
+    foreach line $lines {
+        if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
+            set depth 1
+            set group [list $line]
+            continue
+        }
+        if {$depth == 0} {
+            lappend kept $line
+            continue
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth == 0 && ![string match *clock_tree_path* [join $group]]} {
+            lappend kept {*}$group
+        }
+    }
+    set channel [open $out/synth_model.lib w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    file delete $out/synth_model.lib.tmp
 }

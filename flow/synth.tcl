@@ -77,9 +77,6 @@ opt_clean -purge
 check -assert -mapped
 select -assert-none t:\$*
 
-write_verilog -noexpr -noattr -nohex -nodec $out/synth.v.tmp
-file rename -force $out/synth.v.tmp $out/synth.v
-
 # statistics
 package require json
 set stat_args {}
@@ -133,7 +130,11 @@ puts $channel [join $report \n]
 close $channel
 file delete $out/stat.json
 
-# slvt share is the specification's limit, so a netlist beyond it fails here
+# slvt share is the specification's limit, so a netlist beyond it is not written
 if {100.0 * $vt_count(SL) / $cell_count > 28.0} {
     error "SLVT share above 28% of cells"
 }
+
+write_verilog -noexpr -noattr -nohex -nodec $out/synth.v.tmp
+file rename -force $out/synth.v.tmp $out/synth.v
+

@@ -9,4 +9,5 @@ proc repair_placement {} {
     repair_timing -setup -repair_tns 100
     detailed_placement
     optimize_mirroring
+    estimate_parasitics -placement
 }

@@ -15,6 +15,22 @@ sdc = ["constraints/hihi_voq/func.sdc"]
 name = "shift"
 sdc = ["constraints/hihi_voq/shift.sdc"]
 
+# scan ports carry no functional path, but keep a delay so that no endpoint is unconstrained
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # the hardened partition, placed eight times
 [[macro]]
 name = "voq_port"

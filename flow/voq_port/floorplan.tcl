@@ -51,10 +51,12 @@ check_macros
 # the south and north edges take pins on M5 tracks (x = 0.012 + 0.048 k). the line group uses every
 # third track within x = 10 to 50, the fabric group every second and the control group every third
 # track from x = 28 to 75.
-set line_pins [concat [lrange [ports_in_order line_data*] 0 127] [ports_in_order {line_[rvs][aeo]*}] [lrange [ports_in_order line_data*] 128 end]]
+set line_data [ports_in_order line_data*]
+set line_pins [concat [lrange $line_data 0 127] line_valid line_sop line_ready [lrange $line_data 128 end]]
 place_pin_row $line_pins M5 south 11.388 0.144
 
-set fabric_pins [concat [lrange [ports_in_order fab_data*] 0 127] [ports_in_order fab_valid] [ports_in_order fab_sop] [lrange [ports_in_order fab_data*] 128 end]]
+set fabric_data [ports_in_order fab_data*]
+set fabric_pins [concat [lrange $fabric_data 0 127] fab_valid fab_sop [lrange $fabric_data 128 end]]
 set x [place_pin_row $fabric_pins M5 north 28.524 0.096]
 
 set control_pins {}

@@ -1,0 +1,63 @@
+source flow/hihi_voq/setup.tcl
+
+read_stage place
+
+# the top routes on M2 to M7 over the partitions' abstracts
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+tee -variable messages [list global_route -allow_congestion -verbose \
+  -congestion_report_file [stage_file groute_congestion.rpt]]
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages - overflow
+puts "global route overflow: $overflow"
+
+# congestion by layer in the row channel and in the band under the keep-out
+# capacity and usage are the router's own, summed over the gcells of an area
+proc report_area_congestion {name area} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  lassign [to_dbu $area] x0 y0 x1 y1
+  set columns {}
+  set rows {}
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    if {[lindex $xs $i] >= $x0 && [lindex $xs [expr {$i + 1}]] <= $x1} {
+      lappend columns $i
+    }
+  }
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    if {[lindex $ys $j] >= $y0 && [lindex $ys [expr {$j + 1}]] <= $y1} {
+      lappend rows $j
+    }
+  }
+  set lines [list [format "%-8s %-6s %9s %9s %8s" $name layer capacity usage "use %"]]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
+    set capacity 0
+    set usage 0
+    foreach i $columns {
+      foreach j $rows {
+        set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+        set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
+      }
+    }
+    lappend lines [format "%-8s %-6s %9.0f %9.0f %8.1f" $name [$layer getName] $capacity $usage \
+      [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}]]
+  }
+  return $lines
+}
+
+set row_channel [list 0 [expr {$south_row_y + $partition_height}] $die_width $north_row_y]
+set band [list [lindex $halo 0] [expr {$north_row_y + $partition_height}] [lindex $halo 2] [lindex $halo 1]]
+set lines [concat [report_area_congestion channel $row_channel] [list ""] [report_area_congestion band $band]]
+set channel [open [stage_file groute_areas.rpt] w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+estimate_parasitics -global_routing
+report_stage groute
+if {$overflow > 0} {
+  stage_error "global route leaves $overflow overflow"
+}
+save_stage groute

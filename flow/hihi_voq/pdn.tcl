@@ -1,0 +1,138 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+
+# partition straps
+# the m8 straps repeat the partition's m6 straps, so their pitch, width and
+# offsets are read from the placed abstracts, and both rows must agree
+set straps {}
+foreach inst [partitions] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] eq "M6"} {
+        lappend straps [list [[$iterm getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set centers($net) [lsort -integer -unique [lmap strap [lsearch -all -inline -index 0 $straps $net] {
+    expr {([lindex $strap 2] + [lindex $strap 4]) / 2}
+  }]]
+}
+set first_strap [lsearch -inline -index 0 $straps VDD]
+set strap_width [expr {([lindex $first_strap 4] - [lindex $first_strap 2]) / double($dbu)}]
+set strap_pitch [expr {[lindex $centers(VDD) 1] - [lindex $centers(VDD) 0]}]
+foreach net {VDD VSS} {
+  foreach y $centers($net) {
+    if {($y - [lindex $centers($net) 0]) % $strap_pitch != 0} {
+      stage_error "partition $net strap at y = [expr {$y / double($dbu)}] is off the common pitch"
+    }
+  }
+  set m8_offset($net) [expr {(([lindex $centers($net) 0] - [$core yMin]) % $strap_pitch) / double($dbu)}]
+}
+set strap_pitch [expr {$strap_pitch / double($dbu)}]
+puts [format "m8 straps: width %.3f pitch %.3f, VDD %.3f and VSS %.3f above the core edge" \
+  $strap_width $strap_pitch $m8_offset(VDD) $m8_offset(VSS)]
+
+# m9 straps
+# one net's pitch is a fifth of the 138 um column pitch, VDD on every
+# partition's center line and VSS halfway between, so a mirrored copy meets
+# the same feed points
+set m9_pitch 27.6
+set m9_width 1.6
+lassign [box_of [partition 0]] x0 - x1
+set center [expr {($x0 + $x1) / 2.0 / $dbu}]
+set m9_offset [expr {fmod($center - $core_x0, $m9_pitch)}]
+
+# m5 straps
+# a pair sits under every m9 strap, so its via stacks to m8 stay in the m7
+# power columns, and the pitch of half the m9 pitch puts a pair in the
+# middle of every column channel and of both edge margins
+set m5_pitch [expr {$m9_pitch / 2}]
+set m5_offset [expr {fmod($center - 0.096 - $core_x0, $m5_pitch)}]
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+foreach net {VDD VSS} {
+  add_pdn_stripe -grid core -layer M8 -nets $net -width $strap_width -pitch $strap_pitch -offset $m8_offset($net)
+}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+
+# partition feed points
+# pdngen does not stack vias through a strap of the same net, so the m6 to m8
+# stacks where an m9 strap crosses a partition strap are placed here. the
+# cuts stand at a 78 nm pitch, because the deck wants 45 nm between V6 cuts
+proc via_array {name cut_layer bottom_enclosure top_enclosure columns rows} {
+  set block [ord::get_db_block]
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set tech [ord::get_db_tech]
+  set cut [$tech findLayer $cut_layer]
+  set params [odb::dbViaParams]
+  $params setCutLayer $cut
+  $params setBottomLayer [$cut getLowerLayer]
+  $params setTopLayer [$cut getUpperLayer]
+  $params setXCutSize 32
+  $params setYCutSize 32
+  $params setXCutSpacing 46
+  $params setYCutSpacing 46
+  $params setXBottomEnclosure [lindex $bottom_enclosure 0]
+  $params setYBottomEnclosure [lindex $bottom_enclosure 1]
+  $params setXTopEnclosure [lindex $top_enclosure 0]
+  $params setYTopEnclosure [lindex $top_enclosure 1]
+  $params setNumCutCols $columns
+  $params setNumCutRows $rows
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  return $via
+}
+
+set feeds 0
+foreach net {VDD VSS} {
+  set m9_straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach strap [lsearch -all -inline -index 0 $straps $net] {
+    lassign $strap - x0 y0 x1 y1
+    foreach m9 $m9_straps {
+      lassign $m9 m9_x0 m9_y0 m9_x1 m9_y1
+      if {$m9_x0 < $x0 || $m9_x1 > $x1 || $m9_y0 > $y0 || $m9_y1 < $y1} continue
+      set width [expr {$m9_x1 - $m9_x0 - 22}]
+      set height [expr {$y1 - $y0 - 22}]
+      set columns [expr {($width - 32) / 78 + 1}]
+      set rows [expr {($height - 32) / 78 + 1}]
+      set x [expr {($m9_x0 + $m9_x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      set lower [via_array feed_m6_m7_${columns}x$rows V6 {11 0} {0 11} $columns $rows]
+      set upper [via_array feed_m7_m8_${columns}x$rows V7 {0 0} {11 0} $columns $rows]
+      odb::dbSBox_create $swire $lower $x $y STRIPE
+      odb::dbSBox_create $swire $upper $x $y STRIPE
+      incr feeds
+    }
+  }
+}
+puts "partition feed points: $feeds"

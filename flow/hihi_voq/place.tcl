@@ -1,0 +1,36 @@
+source flow/hihi_voq/setup.tcl
+source flow/lib/place.tcl
+
+read_stage floorplan
+set_kit_dont_use
+
+# the clock stays ideal until the tree is built. timing-driven global
+# placement diverged on this floorplan (GPL-0305), so placement follows
+# wirelength and routability and the repairs below take the timing
+global_placement -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# the strip regions only steer global placement. the detailed placer keeps
+# every cell outside a group out of the regions, and port and repair buffers
+# join no group, so the groups are dissolved once the units are in place
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+repair_placement
+global_connect
+check_legal
+check_partitions
+check_supplies
+check_constraints
+report_stage place
+save_stage place
+
+# picture of the partitions, the keep-out and the cells, wide enough that a
+# single cell shows
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -area [list 0 0 $die_width $die_height] -width 3000 \
+  -display_option {Layers/* false} -display_option {Tracks/* false} \
+  -display_option {Instances/Physical/* false} \
+  $build_dir/place.png

@@ -1,5 +1,3 @@
--- pointer pipeline of voq_port, one rule firing per clock edge
-
 const
   BUFFERS: 4;
   QUEUES: 2;

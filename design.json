@@ -13,6 +13,7 @@
     "rtl/voq_req_framer.sv",
     "rtl/voq_gnt_deframer.sv",
     "rtl/voq_lowest_leaf.sv",
+    "rtl/voq_leaf_index.sv",
     "rtl/voq_ingress.sv",
     "rtl/voq_free_list.sv",
     "rtl/voq_queue_mgr.sv",

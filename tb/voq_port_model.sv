@@ -35,6 +35,7 @@ package voq_port_model_pkg;
         int length [QUEUES];
         int unrequested [QUEUES];
         int outstanding [QUEUES];
+        int passed_over [QUEUES];
         voq_cell by_tag [int unsigned];
 
         // grants and fabric
@@ -97,6 +98,7 @@ package voq_port_model_pkg;
                 length[q] = 0;
                 unrequested[q] = 0;
                 outstanding[q] = 0;
+                passed_over[q] = 0;
             end
             by_tag.delete();
             granted.delete();
@@ -312,6 +314,7 @@ package voq_port_model_pkg;
             for (int q = 0; q < QUEUES; q++) begin
                 outstanding[q] = 0;
                 unrequested[q] = length[q];
+                passed_over[q] = 0;
             end
             phase = REQUESTS_AWAIT_CLEAR;
             stale_until = edge_now + REQUEST_PATH_MAX;
@@ -375,6 +378,19 @@ package voq_port_model_pkg;
             return 0;
         endfunction
 
+        // a queue that stays eligible is picked within one round of the others
+        function void round_robin(int picked);
+            for (int q = 0; q < QUEUES; q++) begin
+                if (q == picked || unrequested[q] == 0 || outstanding[q] >= REQ_DEPTH)
+                    passed_over[q] = 0;
+                else
+                    passed_over[q]++;
+                if (passed_over[q] == QUEUES + REQUEST_PATH_MAX)
+                    fail(port, $sformatf("queue %0d passed over by %0d requests while it could be requested", q,
+                                         passed_over[q]));
+            end
+        endfunction
+
         // request entry sampled on req_word at edge k
         function void request_entry(int edge_now, logic [6:0] entry, int resync_cycles);
             int queue;
@@ -426,6 +442,7 @@ package voq_port_model_pkg;
                     end else begin
                         unrequested[queue]--;
                         outstanding[queue]++;
+                        round_robin(queue);
                     end
             endcase
         endfunction

@@ -84,8 +84,9 @@ A beat is taken at edge n when ``line_valid`` and ``line_ready`` are both 1.
 Where a header is expected, a beat with ``line_sop`` at 0 is dropped and
 ``beat_dropped`` is 1 in the cycle after n. A header is checked against the
 rules of the interface specification at edge n itself, so ``cell_in`` (a good
-header) or ``header_dropped`` (a bad one) is registered at h, together with the
-queue and leaves of a good header. The beat after a good or bad header is its
+header) or ``header_dropped`` (a bad one) is registered at h. The cell's queue
+and leaves are worked out from the header register and registered at h + 1.
+The beat after a good or bad header is its
 second beat, whenever it comes, and only a good header's second beat is stored.
 ``arrival_valid`` is registered at s, so the cell joins its queue at s + 1 as
 the interface specification requires. ``arrival_queue`` is the unicast queue
@@ -296,15 +297,31 @@ wide margin. Because a cell joins only after its second beat, its bank 1 write
 Timing
 ------
 
-The header check and the lowest-leaf encoder lie between the line input pins
-and the data inputs of a few registers (``cell_in``, ``header_dropped`` and the
-header's queue and leaves). Every enable, clock gate, bank request and the
-``line_ready`` input on the line path uses only ``line_valid``, ``line_sop``
-and the second-beat state. The link read data feeds the queue head registers
+Only the header check lies between the line input pins and the data inputs of
+a few registers (``cell_in``, ``header_dropped`` and the second-beat flag).
+Every enable, clock gate, bank request and the ``line_ready`` input on the line
+path uses only ``line_valid``, ``line_sop`` and the second-beat state. The
+lowest-leaf encoder works from the header register, and for a relink it is
+split over two stages (one-hot leaf at p + 4, its number at p + 5). The link read data feeds the queue head registers
 and the next head lookup in the same cycle through the wrapper's select and
 two forwarding multiplexers. Every other path starts and ends at a register next to the
 logic it serves. Clock gates enable the four 256-bit registers (header beat,
 second beat, read data, fabric output) only in the cycles that load them.
+
+A synthesis of ``voq_port`` with the project's script at the slow corner, with
+ideal clocks and the constraints of ``func`` mode, met setup on every path.
+The figures rest on the typical-only SRAM views and are estimates:
+
+=============================================== ===============
+worst path                                      setup slack
+=============================================== ===============
+``line_valid`` to the bank 0 address register   279.5 ps
+link macro output to a queue head register      598.2 ps
+register to a link macro input                  891.1 ps
+=============================================== ===============
+
+The early clock of the macros was not modelled in that run, and no placed or
+routed timing exists yet.
 
 The pipelined queue and idle-list management follows the routing engine of
 "High Performance Routing Engine for an Advanced Input-Queued Switch Fabric"

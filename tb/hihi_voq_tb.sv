@@ -411,7 +411,7 @@ module hihi_voq_tb;
             for (int p = 0; p < PORTS; p++) begin
                 arbiter.hold[p] = 1;
                 for (int i = 0; i < BUFFERS - 2; i++)
-                    sources[p].script.push_back(i % (QUEUES - 1));
+                    sources[p].script.push_back(episode == 0 ? i % (QUEUES - 1) : 3 * p + 1);
                 sources[p].script.push_back(QUEUES - 1);
             end
             while (model.ports[0].held < BUFFERS - 1 || model.ports[PORTS - 1].held < BUFFERS - 1)
@@ -433,6 +433,7 @@ module hihi_voq_tb;
             for (int p = 0; p < PORTS; p++) begin
                 void'(ahb_read(port_address(p, 'h000), 0));
                 void'(ahb_read(port_address(p, 'h100 + 4 * (QUEUES - 1)), 0));
+                void'(ahb_read(port_address(p, 'h100 + 4 * (3 * p + 1)), 0));
             end
             ahb_wait();
 
@@ -596,6 +597,11 @@ module hihi_voq_tb;
         void'(ahb_read(port_address(2, 'h01c)));
         void'(ahb_read(port_address(5, 'h100 + 4 * QUEUES)));
         void'(ahb_read(port_address(7, 'hffc)));
+        for (int bit_index = 5; bit_index < 10; bit_index++) begin
+            void'(ahb_read(16'(4 << bit_index)));
+            void'(ahb_read(port_address(bit_index - 5, 4 << bit_index)));
+            void'(ahb_read(port_address(bit_index - 5, 4 << bit_index | 4)));
+        end
 
         // read and write registers of the top
         void'(ahb_write(16'h0000, 32'h5a));
@@ -772,13 +778,16 @@ module hihi_voq_tb;
         end
         tick(20);
 
-        // then a full buffer, drained
+        // then a full buffer, most of it in one queue, drained
         for (int p = 0; p < PORTS; p++)
             for (int i = 0; i < BUFFERS; i++)
-                sources[p].script.push_back(below(QUEUES));
+                sources[p].script.push_back(i % 8 == 0 ? below(QUEUES) : 4 * p + 2);
         while (model.ports[0].held < BUFFERS || model.ports[PORTS - 1].held < BUFFERS)
             tick();
         tick(40);
+        for (int p = 0; p < PORTS; p++)
+            void'(ahb_read(port_address(p, 'h100 + 4 * (4 * p + 2)), 0));
+        ahb_wait();
         drain();
         check_registers(1);
     endtask

@@ -2,13 +2,14 @@
   "top": "voq_port",
   "files": [
     "rtl/voq_clock_gate.sv",
-    "rtl/voq_lowest_leaf.sv",
-    "rtl/voq_data_ram.sv",
     "rtl/voq_link_ram.sv",
-    "rtl/voq_bank_port.sv",
-    "rtl/voq_free_list.sv",
+    "rtl/voq_data_ram.sv",
+    "rtl/voq_lowest_leaf.sv",
+    "rtl/voq_leaf_index.sv",
     "rtl/voq_ingress.sv",
+    "rtl/voq_free_list.sv",
     "rtl/voq_queue_mgr.sv",
+    "rtl/voq_bank_port.sv",
     "rtl/voq_cell_reader.sv",
     "rtl/voq_buffer.sv",
     "rtl/voq_req_ctrl.sv",
@@ -21,12 +22,12 @@
   "bench": {
     "top": "hihi_voq_tb",
     "files": [
-      "rtl/voq_crc8.sv",
       "rtl/voq_reset_sync.sv",
       "rtl/voq_port_reset.sv",
-      "rtl/voq_top_regs.sv",
       "rtl/voq_ahb_slave.sv",
+      "rtl/voq_top_regs.sv",
       "rtl/voq_csr_hub.sv",
+      "rtl/voq_crc8.sv",
       "rtl/voq_req_framer.sv",
       "rtl/voq_gnt_deframer.sv",
       "rtl/hihi_voq.sv",
@@ -48,7 +49,8 @@
       "+test=chip_reset",
       "+test=soft_reset",
       "+test=registers",
-      "+test=bad_headers"
+      "+test=bad_headers",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/interface.rst",

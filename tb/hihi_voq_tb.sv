@@ -506,6 +506,7 @@ module hihi_voq_tb;
 
     task automatic run_chip_reset();
         int release_edge;
+        voq_ahb_op op;
         traffic(50, 4);
         tick(700);
 
@@ -518,9 +519,15 @@ module hihi_voq_tb;
         end
         rst_drive = 0;
         tick(5);
-        void'(ahb_read(port_address(1, 'h000), 1));
+
+        // a transfer inside reset, one in the first cycle after it, and port windows up to the first OKAY
+        void'(ahb_read(16'h0000, 1));
+        op = ahb_read(port_address(1, 'h000), 1);
+        op.start_edge = release_edge + 1;
         void'(ahb_read(port_address(2, 'h004), 1));
+        void'(ahb_access(TRANSFER_IDLE, 0, 16'h0000));
         void'(ahb_read(port_address(0, 'h000), 0));
+        void'(ahb_read(16'h0000, 0));
         tick(5);
         rst_drive = 1;
         ahb_wait();
@@ -580,9 +587,26 @@ module hihi_voq_tb;
         soft_reset_port(3, 1);
         tick(300);
         soft_reset_port(6, 0);
-        tick(400);
+        tick(200);
+        short_soft_reset(5);
+        tick(300);
         drain();
         check_registers(0);
+    endtask
+
+    // a soft reset set and cleared by back-to-back writes
+    task automatic short_soft_reset(int port);
+        voq_ahb_op op;
+        int clear_edge;
+        ahb_wait();
+        note($sformatf("soft reset of port %0d for two cycles", port));
+        void'(ahb_write(16'h0004, 32'(1 << port)));
+        void'(ahb_write(16'h0004, 32'h0));
+        clear_edge = cycle + 3;
+        op = ahb_read(port_address(port, 'h000), 1);
+        op.start_edge = clear_edge + WINDOW_OK_DELAY - 2;
+        void'(ahb_read(port_address(port, 'h000), 0));
+        ahb_wait();
     endtask
 
     task automatic run_registers();
@@ -747,6 +771,16 @@ module hihi_voq_tb;
             tick(40);
             drain();
         end
+
+        // a header, then the second beat 30 cycles later, into an empty queue
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].pause_cycles = 30;
+            cell_at(p, cycle + 2, 6);
+        end
+        tick(100);
+        for (int p = 0; p < PORTS; p++)
+            sources[p].pause_cycles = 0;
+        drain();
 
         // two cells in one queue granted two edges apart
         for (int p = 0; p < PORTS; p++) begin

@@ -20,8 +20,12 @@ package voq_ahb_master_pkg;
         bit check;
         logic [31:0] mask;
         int want_error;
+        int start_edge;
         voq_access_kind kind;
         int address_edge;
+        int hold;
+        int value_edge;
+        logic [31:0] expected;
         bit done;
 
         function new(voq_transfer transfer, bit write, logic [15:0] address, logic [2:0] size, logic [31:0] data);
@@ -33,6 +37,7 @@ package voq_ahb_master_pkg;
             check = !write;
             mask = '1;
             want_error = -1;
+            start_edge = 0;
             done = 0;
         endfunction
     endclass
@@ -75,10 +80,17 @@ package voq_ahb_master_pkg;
 
         function void data_phase(int edge_now, bit readyout, bit resp, logic [31:0] rdata);
             int elapsed;
-            logic [31:0] expected;
             string name;
-            elapsed = edge_now - current.address_edge;
+            elapsed = edge_now - current.address_edge - current.hold;
             name = $sformatf("%s of %04h at %0d", current.write ? "write" : "read", current.address, current.address_edge);
+            if (edge_now == current.value_edge)
+                current.expected = model.read(edge_now, current.address);
+            if (elapsed <= 0) begin
+                if (readyout !== 0 || resp !== 0)
+                    fail(-1, $sformatf("%s: held in the last reset cycle, expected hreadyout 0 hresp 0, seen %0b %0b",
+                                       name, readyout, resp));
+                return;
+            end
             if (current.kind == ACCESS_ERROR) begin
                 if (readyout !== (elapsed == 2) || resp !== 1)
                     fail(-1, $sformatf("%s: ERROR cycle %0d expected hreadyout %0b hresp 1, seen %0b %0b",
@@ -89,12 +101,10 @@ package voq_ahb_master_pkg;
                 if (readyout !== (elapsed == last_edge(current.kind)))
                     fail(-1, $sformatf("%s: hreadyout %0b in data phase cycle %0d, expected the phase to end after %0d",
                                        name, readyout, elapsed, last_edge(current.kind)));
-                if (elapsed == last_edge(current.kind) && !current.write && current.check) begin
-                    expected = model.read(edge_now, current.address);
-                    if ((rdata & current.mask) !== (expected & current.mask))
-                        fail(-1, $sformatf("%s: read %08h, expected %08h", name, rdata & current.mask,
-                                           expected & current.mask));
-                end
+                if (elapsed == last_edge(current.kind) && !current.write && current.check
+                        && (rdata & current.mask) !== (current.expected & current.mask))
+                    fail(-1, $sformatf("%s: read %08h, expected %08h", name, rdata & current.mask,
+                                       current.expected & current.mask));
             end
             if (readyout === 1 || elapsed >= 6) begin
                 current.done = 1;
@@ -107,15 +117,14 @@ package voq_ahb_master_pkg;
             hwdata = current != null ? current.data : '0;
             if (current != null)
                 data_phase(edge_now, readyout, resp, rdata);
-            else if (model.started() && model.top_in_reset_after(edge_now - 1) && readyout !== 0)
-                fail(-1, "ahb_hreadyout high while the top is in reset");
-            else if (model.started() && !model.top_in_reset_after(edge_now - 1) && (readyout !== 1 || resp !== 0))
+            else if (model.started() && (readyout !== 1 || resp !== 0))
                 fail(-1, $sformatf("idle bus: hreadyout %0b hresp %0b, expected 1 and 0", readyout, resp));
 
             hsel = 0;
             htrans = 2'b00;
             hold_ready = 0;
-            if (pending.size() == 0 || (current != null && pending[0].transfer != TRANSFER_NONSEQ))
+            if (pending.size() == 0 || pending[0].start_edge > edge_now
+                    || (current != null && pending[0].transfer != TRANSFER_NONSEQ))
                 return;
             op = pending[0];
             haddr = op.address;
@@ -132,12 +141,15 @@ package voq_ahb_master_pkg;
                 return;
             end
             op.address_edge = edge_now;
-            op.kind = model.access(edge_now, op.write, op.address, op.size);
+            op.kind = model.access(edge_now, op.write, op.address, op.size, op.hold);
+            op.value_edge = edge_now + op.hold + (op.kind == ACCESS_PORT_READ ? 2 : 0);
+            if (edge_now == op.value_edge)
+                op.expected = model.read(edge_now, op.address);
             if (op.want_error >= 0 && (op.kind == ACCESS_ERROR) != op.want_error)
                 fail(-1, $sformatf("bench error: access to %04h at %0d expected %s by the test, the model gives %s",
                                    op.address, edge_now, op.want_error ? "ERROR" : "OKAY", op.kind.name()));
             if (op.write)
-                model.write(edge_now, op.kind, op.address, op.data);
+                model.write(edge_now + op.hold, op.kind, op.address, op.data);
             current = op;
             transfers++;
         endfunction

@@ -19,10 +19,11 @@ package voq_bench_pkg;
     localparam int RESYNC_DEFAULT = 24;
     localparam int ROUND_TRIP = 16;
 
+    // a request written at partition edge c is on req_word after c + 2, read by the bench at c + 3
+    localparam int REQUEST_PATH = 3;
+    localparam int RESET_RESYNC_DELAY = 5;
+
     // allowances where the specification fixes no cycle
-    localparam int REQUEST_PATH_MAX = 4;
-    localparam int CLEAR_DEADLINE = 12;
-    localparam int RESET_CLEAR_DEADLINE = 200;
     localparam int REQUEST_IDLE_MAX = 12;
     localparam int IRQ_SETTLE = 4;
     localparam int CRC_CHECK_AFTER_RELEASE = 8;

@@ -22,6 +22,8 @@ package voq_line_source_pkg;
         int bad_percent;
         int stray_percent;
         bit random_second_sop;
+        int pause_cycles;
+        int pause_left;
         int script [$];
 
         // beat on offer
@@ -42,6 +44,8 @@ package voq_line_source_pkg;
             bad_percent = 0;
             stray_percent = 0;
             random_second_sop = 0;
+            pause_cycles = 0;
+            pause_left = 0;
             busy = 0;
             second = 0;
             stray = 0;
@@ -133,6 +137,10 @@ package voq_line_source_pkg;
             else if (!busy && load_percent > 0 && chance(load_percent))
                 start_random();
             valid = busy;
+            if (second && pause_left > 0) begin
+                pause_left--;
+                valid = 0;
+            end
             sop = busy && !second && !stray;
             if (second && random_second_sop)
                 sop = random32() % 2;
@@ -140,10 +148,12 @@ package voq_line_source_pkg;
         endfunction
 
         function void taken();
-            if (second || stray)
+            if (second || stray) begin
                 busy = 0;
-            else
+            end else begin
                 second = 1;
+                pause_left = pause_cycles;
+            end
         endfunction
     endclass
 

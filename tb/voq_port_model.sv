@@ -4,7 +4,6 @@ package voq_port_model_pkg;
 
     typedef enum {
         REQUESTS_RESET,
-        REQUESTS_AWAIT_CLEAR,
         REQUESTS_WINDOW,
         REQUESTS_NORMAL
     } voq_request_phase;
@@ -49,10 +48,10 @@ package voq_port_model_pkg;
         // request protocol
         voq_request_phase phase;
         int stale_until;
-        int clear_by;
+        int clears_due [$];
+        int clear_started;
         int window_end;
         int idle_edges;
-        bit clear_late_reported;
 
         // counters
         logic [15:0] cells_in;
@@ -81,6 +80,8 @@ package voq_port_model_pkg;
             first_beats = 0;
             phase = REQUESTS_RESET;
             stale_until = -1;
+            clear_started = -10;
+            window_end = -1;
             for (int i = 0; i < PORT_GRANT_STAGES; i++) begin
                 grant_entry[i] = '0;
                 grant_dropped_word[i] = 0;
@@ -106,7 +107,6 @@ package voq_port_model_pkg;
             second_beat_due = 0;
             sending = null;
             idle_edges = 0;
-            clear_late_reported = 0;
             cells_in = 0;
             cells_out = 0;
             beats_dropped = 0;
@@ -156,13 +156,13 @@ package voq_port_model_pkg;
             if (low && !pin_low) begin
                 reset_edge = edge_now;
                 phase = REQUESTS_RESET;
-                stale_until = edge_now + REQUEST_PATH_MAX;
+                stale_until = edge_now + REQUEST_PATH - 1;
+                clears_due.delete();
             end
             if (!low && pin_low) begin
                 release_edge = edge_now;
-                phase = REQUESTS_AWAIT_CLEAR;
-                clear_by = edge_now + RESET_CLEAR_DEADLINE;
-                clear_late_reported = 0;
+                phase = REQUESTS_NORMAL;
+                start_clear(edge_now + RESET_RESYNC_DELAY);
             end
             pin_low = low;
             if (started && edge_now == reset_edge + 1 && second_expected)
@@ -180,8 +180,10 @@ package voq_port_model_pkg;
             if (!started)
                 return;
             if (second_expected) begin
-                if (receiving != null)
+                if (receiving != null) begin
                     receiving.beat[1] = data;
+                    joining.push_back(receiving);
+                end
                 second_expected = 0;
                 receiving = null;
                 return;
@@ -201,7 +203,6 @@ package voq_port_model_pkg;
                 fail(port, $sformatf("bench error: tag %08h taken twice", stored.tag));
             by_tag[stored.tag] = stored;
             receiving = stored;
-            joining.push_back(stored);
             cells_in++;
             cells_taken++;
             held++;
@@ -215,7 +216,7 @@ package voq_port_model_pkg;
             unrequested[queue]++;
         endfunction
 
-        // cells whose header was taken at edge k - 1 join at edge k
+        // cells whose second beat was taken at edge k - 1 join at edge k
         function void apply_joins(int edge_now);
             voq_cell stored;
             while (joining.size() > 0) begin
@@ -309,17 +310,23 @@ package voq_port_model_pkg;
                 join_queue(stored, lowest_leaf(stored.leaves, grant.queue), edge_now);
         endfunction
 
-        function void resync(int edge_now);
-            resyncs++;
+        // a resync at partition edge p writes a clear at p + 1, unless it falls on the edge of a clear
+        function void start_clear(int edge_now);
             for (int q = 0; q < QUEUES; q++) begin
                 outstanding[q] = 0;
                 unrequested[q] = length[q];
                 passed_over[q] = 0;
             end
-            phase = REQUESTS_AWAIT_CLEAR;
-            stale_until = edge_now + REQUEST_PATH_MAX;
-            clear_by = edge_now + CLEAR_DEADLINE;
-            clear_late_reported = 0;
+            if (edge_now == clear_started + 1)
+                return;
+            clear_started = edge_now;
+            clears_due.push_back(edge_now + 1 + REQUEST_PATH);
+        endfunction
+
+        function void resync(int edge_now);
+            resyncs++;
+            stale_until = edge_now + REQUEST_PATH;
+            start_clear(edge_now);
         endfunction
 
         // grant entry sampled on gnt_word at edge k, handled at the partition two edges later
@@ -385,7 +392,7 @@ package voq_port_model_pkg;
                     passed_over[q] = 0;
                 else
                     passed_over[q]++;
-                if (passed_over[q] == QUEUES + REQUEST_PATH_MAX)
+                if (passed_over[q] == QUEUES + REQUEST_PATH)
                     fail(port, $sformatf("queue %0d passed over by %0d requests while it could be requested", q,
                                          passed_over[q]));
             end
@@ -399,15 +406,26 @@ package voq_port_model_pkg;
                 return;
             if (phase == REQUESTS_WINDOW && edge_now > window_end)
                 phase = REQUESTS_NORMAL;
-            if (phase == REQUESTS_AWAIT_CLEAR && edge_now > clear_by && !clear_late_reported) begin
-                fail(port, $sformatf("no clear entry by edge %0d", clear_by));
-                clear_late_reported = 1;
+            if (clears_due.size() > 0 && clears_due[0] < edge_now)
+                fail(port, $sformatf("no clear entry at edge %0d", clears_due.pop_front()));
+
+            if (entry[6] && queue == CODE_RESERVED) begin
+                if (clears_due.size() > 0 && clears_due[0] == edge_now) begin
+                    void'(clears_due.pop_front());
+                    phase = REQUESTS_WINDOW;
+                    window_end = edge_now + resync_cycles;
+                end else begin
+                    fail(port, clears_due.size() > 0 ? $sformatf("clear entry, expected at edge %0d", clears_due[0])
+                                                      : "clear entry without a resync or reset");
+                end
+                idle_edges = 0;
+                return;
             end
 
             if (!entry[6]) begin
                 if (queue != 0)
                     fail(port, $sformatf("request entry not valid with queue number %0d", queue));
-                if (phase == REQUESTS_NORMAL && request_possible())
+                if (phase == REQUESTS_NORMAL && clears_due.size() == 0 && request_possible())
                     idle_edges++;
                 else
                     idle_edges = 0;
@@ -416,35 +434,25 @@ package voq_port_model_pkg;
                 return;
             end
             idle_edges = 0;
-            if (edge_now <= stale_until && queue != CODE_RESERVED)
+            if (edge_now <= stale_until)
                 return;
 
-            case (phase)
-                REQUESTS_RESET:
-                    fail(port, $sformatf("entry for queue %0d while the port is in reset", queue));
-                REQUESTS_AWAIT_CLEAR:
-                    if (queue == CODE_RESERVED) begin
-                        phase = REQUESTS_WINDOW;
-                        window_end = edge_now + resync_cycles;
-                    end else begin
-                        fail(port, $sformatf("request for queue %0d ahead of the clear", queue));
-                    end
-                REQUESTS_WINDOW:
-                    fail(port, $sformatf("entry for queue %0d inside the ignore window ending at %0d", queue, window_end));
-                default:
-                    if (queue == CODE_RESERVED) begin
-                        fail(port, "clear without a resync or reset");
-                    end else if (queue >= QUEUES) begin
-                        fail(port, $sformatf("request for queue %0d", queue));
-                    end else if (unrequested[queue] == 0 || outstanding[queue] >= REQ_DEPTH) begin
-                        fail(port, $sformatf("request for queue %0d with %0d cells to request and %0d outstanding",
-                                             queue, unrequested[queue], outstanding[queue]));
-                    end else begin
-                        unrequested[queue]--;
-                        outstanding[queue]++;
-                        round_robin(queue);
-                    end
-            endcase
+            if (phase == REQUESTS_RESET)
+                fail(port, $sformatf("request for queue %0d while the port is in reset", queue));
+            else if (clears_due.size() > 0)
+                fail(port, $sformatf("request for queue %0d ahead of the clear due at edge %0d", queue, clears_due[0]));
+            else if (phase == REQUESTS_WINDOW)
+                fail(port, $sformatf("request for queue %0d inside the ignore window ending at %0d", queue, window_end));
+            else if (queue >= QUEUES)
+                fail(port, $sformatf("request for queue %0d", queue));
+            else if (unrequested[queue] == 0 || outstanding[queue] >= REQ_DEPTH)
+                fail(port, $sformatf("request for queue %0d with %0d cells to request and %0d outstanding",
+                                     queue, unrequested[queue], outstanding[queue]));
+            else begin
+                unrequested[queue]--;
+                outstanding[queue]++;
+                round_robin(queue);
+            end
         endfunction
 
         function logic [31:0] read(int offset, int edge_now);

@@ -177,24 +177,34 @@ package voq_top_model_pkg;
             end
         endfunction
 
-        function voq_access_kind access(int edge_now, bit write, logic [15:0] address, logic [2:0] size);
+        // an address phase at the slave's last reset edge is held one cycle and served as if it came next
+        function voq_access_kind access(int edge_now, bit write, logic [15:0] address, logic [2:0] size,
+                                        output int hold);
             int window;
+            int served;
             window = int'(address[15:12]);
+            hold = 0;
+            if (top_in_reset_after(edge_now)) begin
+                if (die_low[(edge_now + HISTORY - 1) % HISTORY])
+                    return ACCESS_ERROR;
+                hold = 1;
+            end
+            served = edge_now + hold;
             if (size != 3'd2 || address[1:0] != 2'b00 || window > PORTS)
                 return ACCESS_ERROR;
             if (window == 0)
                 return ACCESS_TOP;
-            if (soft_after[(edge_now + HISTORY - 1) % HISTORY][window - 1] || edge_now < window_ok_from[window - 1])
+            if (soft_after[(served + HISTORY - 1) % HISTORY][window - 1] || served < window_ok_from[window - 1])
                 return ACCESS_ERROR;
             return write ? ACCESS_PORT_WRITE : ACCESS_PORT_READ;
         endfunction
 
-        // a write whose address phase is at edge k, of the kind that access() gave
+        // a write served as if its address phase were at edge k
         function void write(int edge_now, voq_access_kind kind, logic [15:0] address, logic [31:0] value);
             int port;
             port = kind == ACCESS_PORT_WRITE ? int'(address[15:12]) - 1 : -1;
             if (kind == ACCESS_TOP || kind == ACCESS_PORT_WRITE)
-                effects.push_back('{edge_due: edge_now + (port < 0 ? 1 : 2), offset: int'(address[11:0]),
+                effects.push_back('{edge_due: edge_now + (port < 0 ? 1 : 4), offset: int'(address[11:0]),
                                     port: port, value: value});
         endfunction
 

@@ -689,6 +689,18 @@ module hihi_voq_tb;
         end
         ahb_wait();
 
+        // an ignored grant counted at the edge of the write that clears GRANTS_IGNORED is kept
+        op = ahb_write(port_address(4, 'h014), 32'h0);
+        op.start_edge = cycle + 4;
+        void'(ahb_read(port_address(4, 'h014), 0));
+        op = ahb_write(port_address(5, 'h014), 32'h0);
+        op.start_edge = cycle + 30;
+        void'(ahb_read(port_address(5, 'h014), 0));
+        force_grant(4, QUEUES + 8, cycle + 5);
+        force_grant(5, QUEUES + 8, cycle + 30);
+        force_grant(5, QUEUES + 8, cycle + 32);
+        ahb_wait();
+
         // soft reset and RESYNC_CYCLES of one port written back to back
         void'(ahb_write(16'h0004, 32'h8));
         void'(ahb_write(16'h002c, 32'd200));

@@ -60,6 +60,8 @@ package voq_port_model_pkg;
         logic [15:0] headers_dropped;
         logic [15:0] grants_ignored;
         logic [15:0] resyncs;
+        bit ignored_pending;
+        bit resync_pending;
 
         // figures
         int latency_min;
@@ -113,6 +115,8 @@ package voq_port_model_pkg;
             headers_dropped = 0;
             grants_ignored = 0;
             resyncs = 0;
+            ignored_pending = 0;
+            resync_pending = 0;
         endfunction
 
         function bit logic_in_reset(int edge_now);
@@ -324,7 +328,7 @@ package voq_port_model_pkg;
         endfunction
 
         function void resync(int edge_now);
-            resyncs++;
+            resync_pending = 1;
             stale_until = edge_now + REQUEST_PATH;
             start_clear(edge_now);
         endfunction
@@ -344,6 +348,12 @@ package voq_port_model_pkg;
             int queue;
             entry = grant_entry[PORT_GRANT_STAGES - 1];
             queue = int'(entry[5:0]);
+
+            // grant entries are counted one edge after the partition samples them
+            grants_ignored += 16'(ignored_pending);
+            resyncs += 16'(resync_pending);
+            ignored_pending = 0;
+            resync_pending = 0;
             if (!started || grant_intake_stopped(edge_now))
                 return;
             if (grant_dropped_word[PORT_GRANT_STAGES - 1]) begin
@@ -357,7 +367,7 @@ package voq_port_model_pkg;
                 return;
             end
             if (queue >= QUEUES || last_accept_edge == edge_now - 1 || outstanding[queue] == 0) begin
-                grants_ignored++;
+                ignored_pending = 1;
                 return;
             end
             outstanding[queue]--;

@@ -227,13 +227,9 @@ module hihi_voq_tb;
         return 16'((port + 1) << 12 | offset);
     endfunction
 
-    // grants without a request at the arbiter, only to queues where the model knows the outcome
+    // grants without a request at the arbiter
     function automatic void stray_grant(int port, int edge_now);
-        int queue;
-        queue = below(CODE_RESERVED);
-        if (!model.ports[port].grant_outcome_known(queue))
-            return;
-        force_grant(port, queue, edge_now);
+        force_grant(port, below(CODE_RESERVED), edge_now);
         arbiter.last_grant[port] = edge_now;
     endfunction
 

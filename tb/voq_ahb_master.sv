@@ -142,7 +142,8 @@ package voq_ahb_master_pkg;
             end
             op.address_edge = edge_now;
             op.kind = model.access(edge_now, op.write, op.address, op.size, op.hold);
-            op.value_edge = edge_now + op.hold + (op.kind == ACCESS_PORT_READ ? 2 : 0);
+            // a port read shows the registers after edge A + 2, and the model settles grant counts one edge later
+            op.value_edge = edge_now + op.hold + (op.kind == ACCESS_PORT_READ ? 3 : 0);
             if (edge_now == op.value_edge)
                 op.expected = model.read(edge_now, op.address);
             if (op.want_error >= 0 && (op.kind == ACCESS_ERROR) != op.want_error)

@@ -13,6 +13,13 @@ package voq_port_model_pkg;
         int queue;
     } voq_grant;
 
+    typedef struct {
+        int partition_edge;
+        logic [6:0] entry;
+        bit dropped_word;
+        bit stopped;
+    } voq_grant_entry;
+
     class voq_port_model;
         int port;
 
@@ -38,8 +45,7 @@ package voq_port_model_pkg;
         voq_cell by_tag [int unsigned];
 
         // grants and fabric
-        logic [6:0] grant_entry [PORT_GRANT_STAGES];
-        bit grant_dropped_word [PORT_GRANT_STAGES];
+        voq_grant_entry grant_entries [$];
         voq_grant granted [$];
         int last_accept_edge;
         bit second_beat_due;
@@ -60,8 +66,8 @@ package voq_port_model_pkg;
         logic [15:0] headers_dropped;
         logic [15:0] grants_ignored;
         logic [15:0] resyncs;
-        bit ignored_pending;
-        bit resync_pending;
+        int ignored_cleared;
+        int resyncs_cleared;
 
         // figures
         int latency_min;
@@ -84,10 +90,6 @@ package voq_port_model_pkg;
             stale_until = -1;
             clear_started = -10;
             window_end = -1;
-            for (int i = 0; i < PORT_GRANT_STAGES; i++) begin
-                grant_entry[i] = '0;
-                grant_dropped_word[i] = 0;
-            end
             wipe();
         endfunction
 
@@ -115,8 +117,8 @@ package voq_port_model_pkg;
             headers_dropped = 0;
             grants_ignored = 0;
             resyncs = 0;
-            ignored_pending = 0;
-            resync_pending = 0;
+            ignored_cleared = -1;
+            resyncs_cleared = -1;
         endfunction
 
         function bit logic_in_reset(int edge_now);
@@ -328,64 +330,48 @@ package voq_port_model_pkg;
         endfunction
 
         function void resync(int edge_now);
-            resync_pending = 1;
+            if (edge_now + 1 >= resyncs_cleared)
+                resyncs++;
             stale_until = edge_now + REQUEST_PATH;
             start_clear(edge_now);
         endfunction
 
-        // grant entry sampled on gnt_word at edge k, handled at the partition two edges later
-        function void grant_word(logic [6:0] entry, bit dropped_word);
-            for (int i = PORT_GRANT_STAGES - 1; i > 0; i--) begin
-                grant_entry[i] = grant_entry[i - 1];
-                grant_dropped_word[i] = grant_dropped_word[i - 1];
-            end
-            grant_entry[0] = entry;
-            grant_dropped_word[0] = dropped_word;
+        // grant entry sampled on gnt_word at edge k, taken by the partition two edges later
+        function void grant_word(int edge_now, logic [6:0] entry, bit dropped_word);
+            grant_entries.push_back('{partition_edge: edge_now + PORT_GRANT_STAGES, entry: entry,
+                                      dropped_word: dropped_word, stopped: 0});
         endfunction
 
+        // an entry is decided once every request written before its partition edge has reached req_word
         function void grant_at_partition(int edge_now);
-            logic [6:0] entry;
-            int queue;
-            entry = grant_entry[PORT_GRANT_STAGES - 1];
-            queue = int'(entry[5:0]);
+            foreach (grant_entries[i])
+                if (grant_entries[i].partition_edge == edge_now)
+                    grant_entries[i].stopped = !started || grant_intake_stopped(edge_now);
+            while (grant_entries.size() > 0 && grant_entries[0].partition_edge <= edge_now - (REQUEST_PATH - 1))
+                decide_grant(grant_entries.pop_front());
+        endfunction
 
-            // grant entries are counted one edge after the partition samples them
-            grants_ignored += 16'(ignored_pending);
-            resyncs += 16'(resync_pending);
-            ignored_pending = 0;
-            resync_pending = 0;
-            if (!started || grant_intake_stopped(edge_now))
+        // grant entries are counted one edge after the partition takes them
+        function void decide_grant(voq_grant_entry grant);
+            int queue;
+            int edge_taken;
+            queue = int'(grant.entry[5:0]);
+            edge_taken = grant.partition_edge;
+            if (grant.stopped || !(grant.dropped_word || grant.entry[6]))
                 return;
-            if (grant_dropped_word[PORT_GRANT_STAGES - 1]) begin
-                resync(edge_now);
-                return;
-            end
-            if (!entry[6])
-                return;
-            if (queue == CODE_RESERVED) begin
-                resync(edge_now);
+            if (grant.dropped_word || queue == CODE_RESERVED) begin
+                resync(edge_taken);
                 return;
             end
-            if (queue >= QUEUES || last_accept_edge == edge_now - 1 || outstanding[queue] == 0) begin
-                ignored_pending = 1;
+            if (queue >= QUEUES || last_accept_edge == edge_taken - 1 || outstanding[queue] == 0) begin
+                if (edge_taken + 1 >= ignored_cleared)
+                    grants_ignored++;
                 return;
             end
             outstanding[queue]--;
             length[queue]--;
-            granted.push_back('{edge_sampled: edge_now - PORT_GRANT_STAGES, queue: queue});
-            last_accept_edge = edge_now;
-        endfunction
-
-        // no request for the queue can be on its way to the top
-        function bit grant_outcome_known(int queue);
-            if (queue >= QUEUES || outstanding[queue] > 0)
-                return 1;
-            if (length[queue] > 0)
-                return 0;
-            foreach (joining[i])
-                if (joining[i].queue == queue)
-                    return 0;
-            return 1;
+            granted.push_back('{edge_sampled: edge_taken - PORT_GRANT_STAGES, queue: queue});
+            last_accept_edge = edge_taken;
         endfunction
 
         function bit request_possible();
@@ -482,7 +468,11 @@ package voq_port_model_pkg;
             endcase
         endfunction
 
-        function void write(int offset);
+        function void write(int offset, int edge_now);
+            if (offset >> 2 == 5)
+                ignored_cleared = edge_now;
+            if (offset >> 2 == 6)
+                resyncs_cleared = edge_now;
             case (offset >> 2)
                 1: cells_in = 0;
                 2: cells_out = 0;

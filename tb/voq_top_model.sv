@@ -119,7 +119,7 @@ package voq_top_model_pkg;
 
         function void apply(voq_write_effect effect, int edge_now);
             if (effect.port >= 0) begin
-                ports[effect.port].write(effect.offset);
+                ports[effect.port].write(effect.offset, edge_now);
                 return;
             end
             case (effect.offset)
@@ -167,13 +167,13 @@ package voq_top_model_pkg;
                     irq_status[0] = 1;
                 end
                 for (int p = 0; p < PORTS; p++)
-                    ports[p].grant_word('0, 1);
+                    ports[p].grant_word(edge_now, '0, 1);
                 return;
             end
             for (int p = 0; p < PORTS; p++) begin
                 if (entry_of(word, p) == entry(CODE_RESERVED) && counted)
                     irq_status[1] = 1;
-                ports[p].grant_word(entry_of(word, p), 0);
+                ports[p].grant_word(edge_now, entry_of(word, p), 0);
             end
         endfunction
 

@@ -103,6 +103,7 @@ module hihi_voq_tb;
         bit sop;
         logic [255:0] data;
         logic [63:0] word;
+        bit corrupted;
         bit check_crc;
 
         cycle++;
@@ -155,6 +156,7 @@ module hihi_voq_tb;
         for (int p = 0; p < PORTS; p++)
             model.ports[p].grant_at_partition(k);
         word = arbiter.produce(k);
+        corrupted = !word_good(word);
         for (int p = 0; p < PORTS; p++)
             if (stray_percent > 0 && !word[7 * p + 6] && arbiter.last_grant[p] != k - 1 && chance(stray_percent))
                 stray_grant(p, k);
@@ -169,6 +171,8 @@ module hihi_voq_tb;
                 end
             end
         end
+        if (corrupted && word_good(word))
+            word[63:56] = word[63:56] ^ 8'h5a;
         gnt_word = word;
         model.grant_word(k, word);
 
@@ -586,8 +590,28 @@ module hihi_voq_tb;
         tick(200);
         short_soft_reset(5);
         tick(300);
+        back_to_back_soft_reset(3);
         drain();
+        void'(ahb_write(16'h002c, 32'(RESYNC_DEFAULT)));
         check_registers(0);
+    endtask
+
+    // PORT_SOFT_RESET and the port's RESYNC_CYCLES written back to back; the long window shows the second write
+    task automatic back_to_back_soft_reset(int port);
+        ahb_wait();
+        note($sformatf("soft reset of port %0d and its RESYNC_CYCLES written back to back", port));
+        void'(ahb_write(16'h0004, 32'(1 << port)));
+        void'(ahb_write(16'h0020 + 16'(4 * port), 32'd200));
+        void'(ahb_read(16'h0004));
+        void'(ahb_read(16'h0020 + 16'(4 * port)));
+        void'(ahb_read(port_address(port, 'h000), 1));
+        void'(ahb_write(port_address(port, 'h004), 32'h0, 1));
+        ahb_wait();
+        tick(20);
+        void'(ahb_write(16'h0004, 32'h0));
+        ahb_wait();
+        wait_ready();
+        tick(500);
     endtask
 
     // a soft reset set and cleared by back-to-back writes
@@ -697,21 +721,6 @@ module hihi_voq_tb;
         force_grant(5, QUEUES + 8, cycle + 32);
         ahb_wait();
 
-        // soft reset and RESYNC_CYCLES of one port written back to back
-        void'(ahb_write(16'h0004, 32'h8));
-        void'(ahb_write(16'h002c, 32'd200));
-        void'(ahb_read(16'h0004));
-        void'(ahb_read(16'h002c));
-        void'(ahb_read(port_address(3, 'h000), 1));
-        void'(ahb_write(port_address(3, 'h004), 32'h0, 1));
-        ahb_wait();
-        tick(20);
-        void'(ahb_write(16'h0004, 32'h0));
-        ahb_wait();
-        wait_ready();
-        sources[3].load_percent = 30;
-        tick(500);
-        drain();
         for (int p = 0; p < PORTS; p++)
             void'(ahb_write(16'h0020 + 16'(4 * p), 32'(RESYNC_DEFAULT)));
         check_registers(0);

@@ -843,6 +843,44 @@ module hihi_voq_tb;
         check_registers(1);
     endtask
 
+    // everything at once: mixed traffic, faults on both words, soft resets and enables at random times
+    task automatic run_random();
+        int port;
+        traffic(45, 5);
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].bad_percent = 4;
+            sources[p].stray_percent = 3;
+        end
+        stray_percent = 2;
+        for (int round = 0; round < 24; round++) begin
+            tick(100 + below(100));
+            port = below(PORTS);
+            case (below(6))
+                0: arbiter.corrupt_edges.push_back(cycle + 3);
+                1: arbiter.resync_due[port].push_back(cycle + 3);
+                2: arbiter.lose_edges.push_back(cycle + 3);
+                3: begin
+                    void'(ahb_write(16'h0004, 32'(1 << port)));
+                    void'(ahb_write(16'h0004, 32'h0));
+                end
+                4: begin
+                    void'(ahb_write(16'h0000, 32'(8'hff ^ (1 << port))));
+                    void'(ahb_write(16'h0000, 32'hff));
+                    master.pending[master.pending.size() - 1].start_edge = cycle + 60;
+                end
+                default: arbiter.consecutive_port = port;
+            endcase
+        end
+        stray_percent = 0;
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].bad_percent = 0;
+            sources[p].stray_percent = 0;
+        end
+        ahb_wait();
+        drain();
+        check_registers(1);
+    endtask
+
     task automatic run_test();
         case (test_name)
             "workload": run_workload();
@@ -854,6 +892,7 @@ module hihi_voq_tb;
             "registers": run_registers();
             "bad_headers": run_bad_headers();
             "pipeline": run_pipeline();
+            "random": run_random();
             default: fail(-1, {"unknown test ", test_name});
         endcase
     endtask

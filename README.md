@@ -1,48 +1,48 @@
 # Hihi-VOQ
 
-Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASAP7 at 900 MHz. It takes 64-byte cells from eight 200 Gb/s line ports, stores each port's cells in a 256-cell buffer of its own, links them into one virtual output queue per fabric destination, requests them from the remote crossbar arbiter and sends one cell on the port's fabric lane for every grant. It is built as eight copies of one hardened partition, `voq_port` (instances `u_port0` to `u_port7`), under the top level `hihi_voq`, with four `fakeram_256x128` and two `fakeregfile_128x64` macros in each partition. The pins, registers and cycle timing are given in the Hihi-VOQ interface specification, and the units, floorplan and budgets in the Hihi-VOQ specification.
+Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASAP7 at 900 MHz. It takes 64-byte cells from eight 200 Gb/s line ports, stores each port's cells in a 256-cell buffer of its own, links them into one virtual output queue per fabric destination, requests them from the remote crossbar arbiter and sends one cell on the port's fabric lane for every grant. It is built as eight copies of one hardened partition, `voq_port` (instances `u_port0` to `u_port7`), under the top level `hihi_voq`. Each partition holds four `fakeram_256x128` and two `fakeregfile_128x64` macros. The pins, registers and cycle timing are given in the Hihi-VOQ interface specification, and the units, floorplan and budgets in the Hihi-VOQ specification.
 
-**The design is not signed off.** No level has been routed, and no sign-off run has passed.
+**The design is not signed off.** Neither level has been routed, and no sign-off run has passed.
 
 ![voq_port after global placement](runs/voq_port_place.png)
 ![hihi_voq after global placement](runs/hihi_voq_place.png)
 
 ## Targets and results
 
-Nothing has been measured yet. Each figure will name the run and commit that gave it.
+The measured figures come from `make ci` in a fresh clone at commit faf8c59. Placement figures use estimated parasitics and an ideal clock, and the SRAM views are typical only, so every timing figure is an estimate.
 
 | target | source | required | measured | run, commit |
 |---|---|---|---|---|
-| clock, `func` mode | requirements, limits | 1.111 ns at SS, 0.63 V, 100 C, setup and hold met | not measured yet | |
+| clock, `func` mode | requirements, limits | 1.111 ns at SS, 0.63 V, 100 C, setup and hold met | setup +0.086 ns after placement (estimate), hold not measured | `make ci`, faf8c59 |
 | clock, `shift` mode | requirements, limits | 10 ns | not measured yet | |
-| clock uncertainty | requirements, limits | 33 ps setup, 8 ps hold | not measured yet | |
-| line inputs, south edge | requirements, limits | input delay 400 ps, `line_ready` 450 ps | not measured yet | |
-| fabric outputs, north edge | requirements, limits | output delay 450 ps | not measured yet | |
-| request and grant words, north edge | requirements, limits | 500 ps | not measured yet | |
-| AHB-Lite, west edge | requirements, limits | 610 ps | not measured yet | |
-| partition size | requirements | 22,000 cells (estimate) | not measured yet | |
-| top size, own cells | requirements | 15,000 cells (estimate) | not measured yet | |
-| synthesized cells, partition | limits | at most 1.5 x 44,000 | not measured yet | |
-| synthesized cells, top | limits | at most 1.5 x 30,000 | not measured yet | |
-| SLVT share | requirements | at most 28% of cells at each level | not measured yet | |
-| partition outline | requirements | aspect 1:1 to 1.5:1, 52% utilization at RTL freeze | not measured yet | |
-| PLL keep-out | requirements | 45 x 45 um with a 5 um halo, nothing inside | not measured yet | |
-| routing layers | requirements, limits | partitions M1 to M6, top M7, power M8 and M9 | not measured yet | |
+| clock uncertainty | requirements, limits | 33 ps setup, 8 ps hold | in both modes' constraints (early run) | `make ci`, faf8c59 |
+| line inputs, south edge | requirements, limits | input delay 400 ps, `line_ready` 450 ps | constraints hold the budget (early run), slack not measured | `make ci`, faf8c59 |
+| fabric outputs, north edge | requirements, limits | output delay 450 ps | constraints hold the budget (early run), slack not measured | `make ci`, faf8c59 |
+| request and grant words, north edge | requirements, limits | 500 ps | constraints hold the budget (early run), slack not measured | `make ci`, faf8c59 |
+| AHB-Lite, west edge | requirements, limits | 610 ps | constraints hold the budget (early run), slack not measured | `make ci`, faf8c59 |
+| partition size | requirements | 22,000 cells (estimate) | 28,172 synthesized, 27,400 placed without taps | `make ci`, faf8c59 |
+| top size, own cells | requirements | 15,000 cells (estimate) | 2,326 synthesized | `make ci`, faf8c59 |
+| synthesized cells, partition | limits | at most 1.5 x 44,000 | 28,172 | `make ci`, faf8c59 |
+| synthesized cells, top | limits | at most 1.5 x 30,000 | 2,326 | `make ci`, faf8c59 |
+| SLVT share | requirements | at most 28% of cells at each level | 1.1% partition, 0.1% top, synthesized | `make ci`, faf8c59 |
+| partition outline | requirements | aspect 1:1 to 1.5:1, 52% utilization at RTL freeze | 130 x 134 um, aspect 1.03, 59.8% after placement | `make ci`, faf8c59 |
+| PLL keep-out | requirements | 45 x 45 um with a 5 um halo, nothing inside | not measured yet (the top is not placed in CI) | |
+| routing layers | requirements, limits | partitions M1 to M6, top M7, power M8 and M9 | flow settings M2 to M6 and M2 to M7, partition straps on M5 and M6 | `make ci`, faf8c59 |
 | plain channels | requirements | at most 12 um | not measured yet | |
-| scan chains | requirements | at most 500 flip-flops (450 planned), within one level | not measured yet | |
+| scan chains | requirements | at most 500 flip-flops (450 planned), within one level | 12 partition chains, longest 376 | `make ci`, faf8c59 |
 | static IR drop | requirements, limits | 2.5% per rail (0.8% partition, 1.7% top) | not measured yet | |
-| line and lane fill, least-served port | requirements, limits | 100% (one cell in and out every two cycles) | not measured yet | |
-| grant to first beat | requirements, limits | at most 12 cycles, equal on every port and constant | not measured yet | |
+| line and lane fill, least-served port | requirements, limits | 100% (one cell in and out every two cycles) | not measured yet (no bench run passes) | |
+| grant to first beat | requirements, limits | at most 12 cycles, equal on every port and constant | not measured yet (no bench run passes) | |
 
 ## Status
 
 Closed: nothing yet.
 
-Open: every check of a whole sign-off run at both levels, listed with its reason in `signoff/pending`. That list also records that the locked cell limits (44,000 and 30,000) are twice the requirements' estimates, so the size bar allows three times the estimate.
+Open: every check of a whole sign-off run at both levels, listed with its reason in `signoff/pending`. At faf8c59 no testbench run passes, and the top's design description does not yet list `voq_port` among its macros. The pending list also records that the locked cell limits (44,000 and 30,000) are twice the requirements' estimates, so the size bar allows three times the estimate.
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` installs what it needs and calls it. It runs, in this order:
+`make ci` is the test command, and `.ci/run` installs what it needs and calls it. Its steps are:
 
 | step | what it does |
 |---|---|
@@ -50,19 +50,21 @@ Open: every check of a whole sign-off run at both levels, listed with its reason
 | `place-voq_port` | the partition's flow through global placement |
 | `early-voq_port` | `signoff run --early` on the placed partition |
 | `synth-hihi_voq`, `early-hihi_voq` | the top's synthesis and `signoff run --early` on its netlist |
-| `check-floorplan` | the floorplan and scan check of the placed design (`scripts/check_floorplan.tcl`) |
+| `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. `make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port`, then on `hihi_voq`, and the project's own checks. It takes hours and runs outside CI. `make model` runs the Murphi models, also outside CI.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. At faf8c59, in 7 minutes, the two `--only lock,design,bench` steps failed and the other five passed.
+
+`make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port`, then on `hihi_voq`, and the project's own checks. It takes hours and runs outside CI. `make model` runs the Murphi models, also outside CI.
 
 ## Tools
 
 | tool | used for |
 |---|---|
-| `signoff` (installed command) | the project's sign-off; only SIGNOFF PASS is signed off |
-| OpenROAD | floorplan, placement, clock tree, routing, the floorplan check |
+| `signoff` (installed command) | the project's sign-off, where only SIGNOFF PASS is signed off |
+| OpenROAD | floorplan, placement, clock tree, routing and the floorplan check |
 | OpenSTA | timing |
 | Yosys with `read_slang` | synthesis |
 | Verilator | the testbench |
-| Icarus Verilog | four-state simulation |
+| Icarus Verilog | the four-state simulation |
 | KLayout | GDS and layout pictures |
 | rumur | the Murphi models of `make model` |

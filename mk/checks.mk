@@ -1,5 +1,3 @@
-# sign-off runs, the floorplan and scan check, and the steps of ci and signoff
-
 comma := ,
 CI_CHECKS := lock$(comma)design$(comma)bench
 CI_STEP_SECONDS ?= 3600
@@ -60,7 +58,7 @@ CI_STEPS := ci-signoff-hihi_voq ci-signoff-voq_port place-voq_port early-voq_por
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_STEP_SECONDS))
 
-# hours long, outside ci: both levels from nothing, then the command and the own scripts
+# hours long and outside ci, so both levels are rebuilt before the command and the own scripts run
 SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_voq signoff-hihi_voq check-floorplan xcheck
 
 signoff:

@@ -302,6 +302,7 @@ if {![file exists $port_db]} {
     puts "floorplan check: 0 passed, 1 failed"
     exit 1
 }
+
 # each level reads into a database of its own, because clearing the first and reading the second made openroad crash at exit
 proc read_level {path} {
     set database [odb::dbDatabase_create]

@@ -767,7 +767,7 @@ module hihi_voq_tb;
         arbiter.skip_percent = 0;
         drain();
 
-        // cell X of queue 9 granted at partition edge p, a header or relink for queue 9 at p - 3 to p + 4
+        // cell X granted at partition edge p, and a second beat or a relink for its queue from p - 3 to p + 5
         for (int relink = 0; relink < 2; relink++) begin
             for (int p = 0; p < PORTS; p++) begin
                 arbiter.hold[p] = 1;

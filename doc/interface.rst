@@ -10,7 +10,7 @@ seen at the pins of the top level ``hihi_voq`` and of the partition
 
 All timing is given in rising edges of ``clk``. A signal "sampled at edge n"
 is the value it holds just before edge n. A register "written at edge n" shows
-its new value after edge n. ``NUM_QUEUES`` is 32 and ``REQ_DEPTH`` is 16 unless
+its new value after edge n. ``NUM_QUEUES`` is 30 and ``REQ_DEPTH`` is 16 unless
 stated.
 
 Top-level pins

@@ -277,7 +277,7 @@ Budgets
 item                              budget
 ================================= ==========================================================
 static IR drop                    2.5% per rail: 0.8% partition, 1.7% top
-cells                             22,000 per partition at ``NUM_QUEUES`` = 32, 15,000 at the top
+cells                             22,000 per partition, 15,000 at the top (estimates)
 SLVT                              at most 28% of cells at each level
 routing                           partitions M1 to M6, top M7, power M8 and M9
 channels                          plain channels at most 12 um
@@ -285,8 +285,32 @@ grant to first beat               8 cycles, equal on all ports (12 allowed)
 partition port budgets            one set for all eight instances, in the timing budgets document
 ================================= ==========================================================
 
-The top as planned has no bus stations, so its own cell count is expected to
-fall well below 15,000; the figure is corrected from the first synthesis.
+The queue count moves the partition's size most, since every queue has its
+own head, tail, leaf mask, length and request FIFO, and the leaf masks grow
+with the square of the count. The first synthesis of the full partition
+(Yosys with ABC, SS corner) gave these counts of logic cells, buffers and ties
+aside, as the sign-off command's size check counts them:
+
+================ ============= ================== ===========
+``NUM_QUEUES``   logic cells   all mapped cells   flip-flops
+================ ============= ================== ===========
+20               15,239        16,756             3,109
+24               18,424        20,324             3,541
+28               20,196        22,195             4,005
+30               22,360        24,600             4,249
+32               25,436        28,172             4,501
+================ ============= ================== ===========
+
+``NUM_QUEUES`` is therefore set to 30, the count nearest the 22,000 cells of
+the requirements. Throughput does not depend on it. The counts do not grow
+evenly with the queue count because ABC maps the wider selections differently;
+they come from one synthesis each and are not an average.
+
+The top as planned has no bus stations. Its own cells came to 2,332 at the
+first synthesis (599 flip-flops), so the planned 15,000 is corrected to about
+2,500 for the top's own logic. The subsystem then holds about
+8 x 22,400 + 2,300 = 181,000 logic cells before scan, clock tree and repair
+buffers, against the 191,000 placed cells of the requirements.
 
 Changes after review
 --------------------

@@ -1,5 +1,5 @@
 module voq_buffer #(
-    parameter int NUM_QUEUES = 32
+    parameter int NUM_QUEUES = 30
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -1,5 +1,5 @@
 module voq_req_ctrl #(
-    parameter int NUM_QUEUES = 32,
+    parameter int NUM_QUEUES = 30,
     parameter int REQ_DEPTH  = 16
 ) (
     input  logic                    clk,

@@ -1,7 +1,7 @@
 package voq_bench_pkg;
 
     localparam int PORTS = 8;
-    localparam int QUEUES = 32;
+    localparam int QUEUES = 30;
     localparam int BUFFERS = 256;
     localparam int REQ_DEPTH = 16;
     localparam int CODE_RESERVED = 63;

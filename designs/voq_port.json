@@ -50,7 +50,9 @@
       "+test=soft_reset",
       "+test=registers",
       "+test=bad_headers",
-      "+test=pipeline"
+      "+test=pipeline",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

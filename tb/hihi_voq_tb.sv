@@ -832,12 +832,12 @@ module hihi_voq_tb;
         // then a full buffer, most of it in one queue, drained
         for (int p = 0; p < PORTS; p++)
             for (int i = 0; i < BUFFERS; i++)
-                sources[p].script.push_back(i % 8 == 0 ? below(QUEUES) : 4 * p + 2);
+                sources[p].script.push_back(i % 8 == 0 ? below(QUEUES) : (4 * p + 2) % QUEUES);
         while (model.ports[0].held < BUFFERS || model.ports[PORTS - 1].held < BUFFERS)
             tick();
         tick(40);
         for (int p = 0; p < PORTS; p++)
-            void'(ahb_read(port_address(p, 'h100 + 4 * (4 * p + 2)), 0));
+            void'(ahb_read(port_address(p, 'h100 + 4 * ((4 * p + 2) % QUEUES)), 0));
         ahb_wait();
         drain();
         check_registers(1);

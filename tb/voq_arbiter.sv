@@ -3,7 +3,7 @@ package voq_arbiter_pkg;
     import voq_bench_pkg::*;
 
     class voq_arbiter;
-        int requests [PORTS][QUEUES][$];
+        int requests [PORTS][QUEUE_CODES][$];
         int round_trip;
         int skip_percent;
         bit hold [PORTS];
@@ -11,7 +11,7 @@ package voq_arbiter_pkg;
         int next_queue [PORTS];
         int resync_due [PORTS][$];
         int resync_delay;
-        int destination_slot [QUEUES];
+        int destination_slot [QUEUE_CODES];
         int first_port;
         int corrupt_edges [$];
         int lose_edges [$];

@@ -6,6 +6,9 @@ package voq_bench_pkg;
     localparam int REQ_DEPTH = 16;
     localparam int CODE_RESERVED = 63;
 
+    // per-queue arrays span every queue code: Verilator 5.046 loses queue pushes in an array of queues of 30
+    localparam int QUEUE_CODES = 64;
+
     // cycle counts of the interface specification
     localparam int GRANT_LATENCY = 8;
     localparam int PORT_GRANT_STAGES = 2;

@@ -74,12 +74,16 @@ package voq_line_source_pkg;
                     return mask;
                 end
                 LEAVES_ALL:
-                    return 48'hffff_ffff;
+                    return all_leaves();
                 default: begin
-                    mask = 48'(random32());
+                    mask = 48'(random32()) & all_leaves();
                     return mask == 0 ? 48'h1 : mask;
                 end
             endcase
+        endfunction
+
+        function logic [47:0] all_leaves();
+            return (48'(1) << QUEUES) - 1;
         endfunction
 
         function logic [63:0] bad_header(logic [63:0] header);
@@ -88,7 +92,7 @@ package voq_line_source_pkg;
                 1: return {2'b00, 6'(QUEUES + 1 + below(CODE_RESERVED - QUEUES - 1)), header[55:0]};
                 2: return {2'b00, 6'(CODE_RESERVED), header[55:0]};
                 3: return {1'b1, header[62:48], 48'h0};
-                default: return {1'b1, header[62:48], 16'(1) << below(48 - QUEUES), 32'(header[31:0])};
+                default: return {1'b1, header[62:48], (header[47:0] & all_leaves()) | 48'(1) << (QUEUES + below(48 - QUEUES))};
             endcase
         endfunction
 

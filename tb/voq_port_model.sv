@@ -37,11 +37,11 @@ package voq_port_model_pkg;
         int held;
 
         // queues
-        voq_cell members [QUEUES][$];
-        int length [QUEUES];
-        int unrequested [QUEUES];
-        int outstanding [QUEUES];
-        int passed_over [QUEUES];
+        voq_cell members [QUEUE_CODES][$];
+        int length [QUEUE_CODES];
+        int unrequested [QUEUE_CODES];
+        int outstanding [QUEUE_CODES];
+        int passed_over [QUEUE_CODES];
         voq_cell by_tag [int unsigned];
 
         // grants and fabric

@@ -109,6 +109,9 @@ module hihi_voq_tb;
         cycle++;
         k = cycle;
         if (k > watchdog) begin
+            for (int p = 0; p < PORTS; p++)
+                if (model.ports[p].held > 0)
+                    note($sformatf("port %0d still holds %0d cells", p, model.ports[p].held));
             fail(-1, $sformatf("watchdog: the run did not finish by edge %0d (%0d register transfers waiting)",
                                watchdog, master.pending.size()));
             $finish;

@@ -68,7 +68,8 @@
   "model": "tb/voq_top_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "voq_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -310,7 +310,9 @@ requires. A master released with ``rst_n`` can start a transfer in the first
 cycle after reset ends: an address phase sampled at edge R + 1, the slave's
 last reset edge, is held with ``ahb_hreadyout`` low and served as if its
 address phase were at edge R + 2. An address phase sampled at an earlier edge
-of reset is answered with ERROR.
+A of reset gets one wait state and then an ERROR response: ``ahb_hreadyout``
+is low after A and A + 1, ``ahb_hresp`` is 1 after A + 1 and A + 2, and the
+data phase ends at A + 3.
 
 A cell whose first beat was taken before ``line_ready`` fell is cut off. Its
 second beat, if the line still offers it after reset, has ``line_sop`` at 0

@@ -177,18 +177,16 @@ package voq_top_model_pkg;
             end
         endfunction
 
-        // an address phase at the slave's last reset edge is held one cycle and served as if it came next
+        // an address phase at the slave's last reset edge is held one cycle and served as if it came next,
+        // one earlier in reset gets a wait state and then ERROR
         function voq_access_kind access(int edge_now, bit write, logic [15:0] address, logic [2:0] size,
                                         output int hold);
             int window;
             int served;
             window = int'(address[15:12]);
-            hold = 0;
-            if (top_in_reset_after(edge_now)) begin
-                if (die_low[(edge_now + HISTORY - 1) % HISTORY])
-                    return ACCESS_ERROR;
-                hold = 1;
-            end
+            hold = top_in_reset_after(edge_now);
+            if (hold && die_low[(edge_now + HISTORY - 1) % HISTORY])
+                return ACCESS_ERROR;
             served = edge_now + hold;
             if (size != 3'd2 || address[1:0] != 2'b00 || window > PORTS)
                 return ACCESS_ERROR;

@@ -451,9 +451,21 @@ module hihi_voq_tb;
 
     task automatic run_resync();
         int first;
-        void'(ahb_write(16'h0010, 32'h3));
+        void'(ahb_write(16'h0010, 32'h2));
         traffic(50, 5);
         tick(400);
+
+        // resync entries, one inside the window of another; the interrupt follows the resync bit alone
+        arbiter.resync_due[2].push_back(cycle + 5);
+        tick(80);
+        first = cycle + 5;
+        arbiter.resync_due[0].push_back(first);
+        arbiter.resync_due[5].push_back(first);
+        arbiter.resync_due[5].push_back(first + 20);
+        tick(100);
+        void'(ahb_write(16'h000c, 32'h2));
+        void'(ahb_write(16'h0010, 32'h1));
+        tick(20);
 
         // bad crc on grant words, the second inside the ignore window of the first
         arbiter.corrupt_edges.push_back(cycle + 5);
@@ -462,15 +474,7 @@ module hihi_voq_tb;
         arbiter.corrupt_edges.push_back(first);
         arbiter.corrupt_edges.push_back(first + 20);
         tick(100);
-
-        // resync entries, one inside the window of another
-        arbiter.resync_due[2].push_back(cycle + 5);
-        tick(80);
-        first = cycle + 5;
-        arbiter.resync_due[0].push_back(first);
-        arbiter.resync_due[5].push_back(first);
-        arbiter.resync_due[5].push_back(first + 20);
-        tick(100);
+        void'(ahb_write(16'h0010, 32'h3));
 
         // resync entries in two consecutive words make one clear
         arbiter.resync_due[3].push_back(cycle + 5);

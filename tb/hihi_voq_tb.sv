@@ -158,6 +158,12 @@ module hihi_voq_tb;
         // grant word
         for (int p = 0; p < PORTS; p++)
             model.ports[p].grant_at_partition(k);
+        for (int p = 0; p < PORTS; p++) begin
+            arbiter.taken[p] = 0;
+            foreach (forced_edge[p][i])
+                if (forced_edge[p][i] == k)
+                    arbiter.taken[p] = 1;
+        end
         word = arbiter.produce(k);
         corrupted = !word_good(word);
         for (int p = 0; p < PORTS; p++)
@@ -167,6 +173,7 @@ module hihi_voq_tb;
             for (int i = 0; i < forced_edge[p].size(); i++) begin
                 if (forced_edge[p][i] == k) begin
                     word[7 * p +: 7] = entry(forced_queue[p][i]);
+                    arbiter.last_grant[p] = k;
                     word = seal(word[55:0]);
                     forced_edge[p].delete(i);
                     forced_queue[p].delete(i);
@@ -237,7 +244,6 @@ module hihi_voq_tb;
     // grants without a request at the arbiter
     function automatic void stray_grant(int port, int edge_now);
         force_grant(port, below(CODE_RESERVED), edge_now);
-        arbiter.last_grant[port] = edge_now;
     endfunction
 
     // a header offered at an exact edge, multicast when leaves are given
@@ -464,6 +470,14 @@ module hihi_voq_tb;
         arbiter.resync_due[5].push_back(first + 20);
         tick(100);
         void'(ahb_write(16'h000c, 32'h2));
+        ahb_wait();
+
+        // grants for queues from NUM_QUEUES to 62 are ignored and raise no resync interrupt
+        for (int queue = QUEUES; queue < CODE_RESERVED; queue++)
+            for (int p = 0; p < PORTS; p++)
+                force_grant(p, queue, cycle + 4 + 2 * (queue - QUEUES) + 2 * QUEUES * (p % 2));
+        tick(4 * (CODE_RESERVED - QUEUES) + 2 * QUEUES + 20);
+        void'(ahb_read(16'h000c));
         void'(ahb_write(16'h0010, 32'h1));
         tick(20);
 

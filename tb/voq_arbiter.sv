@@ -7,6 +7,7 @@ package voq_arbiter_pkg;
         int round_trip;
         int skip_percent;
         bit hold [PORTS];
+        bit taken [PORTS];
         int last_grant [PORTS];
         int next_queue [PORTS];
         int resync_due [PORTS][$];
@@ -31,6 +32,7 @@ package voq_arbiter_pkg;
             resyncs_sent = 0;
             for (int p = 0; p < PORTS; p++) begin
                 hold[p] = 0;
+                taken[p] = 0;
                 last_grant[p] = -10;
                 next_queue[p] = 0;
             end
@@ -117,6 +119,8 @@ package voq_arbiter_pkg;
                 first_port = (first_port + 1) % PORTS;
             for (int i = 0; i < PORTS; i++) begin
                 port = (first_port + i) % PORTS;
+                if (taken[port])
+                    continue;
                 if (resync_due[port].size() > 0 && resync_due[port][0] <= edge_now) begin
                     void'(resync_due[port].pop_front());
                     entries[7 * port +: 7] = entry(CODE_RESERVED);

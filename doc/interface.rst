@@ -133,6 +133,10 @@ per cycle: clear, or a request for one queue that has cells not yet requested
 and fewer than ``REQ_DEPTH`` requests outstanding, picked round robin among
 those queues.
 
+A port that holds no other cell to request and is outside its ignore window
+requests a cell that joins a queue at edge j on ``req_word`` after edge j + 4.
+A port requests one queue at most every other cycle.
+
 A grant word with a bad CRC is dropped whole, counted in ``GNT_CRC_ERRORS``,
 sets ``IRQ_STATUS`` bit 0, and acts as resync on every port. A good word's
 resync entry sets ``IRQ_STATUS`` bit 1.

@@ -1,5 +1,5 @@
 comma := ,
-CI_CHECKS := lock$(comma)design$(comma)bench
+CI_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants
 CI_STEP_SECONDS ?= 3600
 SIGNOFF_STEP_SECONDS ?= 36000
 
@@ -37,12 +37,28 @@ signoff-voq_port:
 signoff-hihi_voq:
 	$(call signoff_run,signoff/hihi_voq.toml,$(BUILD)/signoff/hihi_voq)
 
-# every step runs, each within its time bound, and the last line counts them
+# every step runs within its time bound, and the last line counts them. steps of the first list run
+# beside the others, since they share no files with them, and their output follows at the end.
 define run_steps
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/steps; \
+	passed=0; failed=0; \
+	for step in $(1); do \
+		(timeout $(3) $(MAKE) --no-print-directory $$step > $(BUILD)/steps/$$step.log 2>&1; echo $$? > $(BUILD)/steps/$$step.status) & \
+	done; \
+	for step in $(2); do \
+		echo "step $$step"; \
+		if timeout $(3) $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "step $$step failed"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	wait; \
 	for step in $(1); do \
 		echo "step $$step"; \
-		if timeout $(2) $(MAKE) --no-print-directory $$step; then \
+		cat $(BUILD)/steps/$$step.log; \
+		if [ "$$(cat $(BUILD)/steps/$$step.status)" = 0 ]; then \
 			passed=$$((passed + 1)); \
 		else \
 			echo "step $$step failed"; \
@@ -53,10 +69,11 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := ci-signoff-hihi_voq ci-signoff-voq_port place-voq_port early-voq_port synth-hihi_voq early-hihi_voq check-floorplan
+CI_BESIDE := ci-signoff-hihi_voq ci-signoff-voq_port
+CI_STEPS := place-voq_port early-voq_port synth-hihi_voq early-hihi_voq check-floorplan
 
 ci:
-	$(call run_steps,$(CI_STEPS),$(CI_STEP_SECONDS))
+	$(call run_steps,$(CI_BESIDE),$(CI_STEPS),$(CI_STEP_SECONDS))
 
 # hours long and outside ci, so both levels are rebuilt before the command and the own scripts run
 SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_voq signoff-hihi_voq check-floorplan xcheck
@@ -64,4 +81,4 @@ SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_vo
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "make signoff needs a clean checkout: commit or remove the changes first"; exit 1; }
 	rm -rf $(BUILD)/voq_port $(BUILD)/hihi_voq
-	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_STEP_SECONDS))
+	$(call run_steps,,$(SIGNOFF_STEPS),$(SIGNOFF_STEP_SECONDS))

@@ -14,11 +14,12 @@ TOP_BUILD := $(BUILD)/hihi_voq
 PORT_CORNERS := slow typical fast
 PORT_VIEWS := $(PORT_BUILD)/abstract/voq_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_BUILD)/abstract/voq_port_$(corner).lib)
 
-.PHONY: floorplan-voq_port place-voq_port abstract-voq_port picture-voq_port
+.PHONY: floorplan-voq_port place-voq_port groute-voq_port abstract-voq_port picture-voq_port
 .PHONY: floorplan-hihi_voq place-hihi_voq groute-hihi_voq flow-force
 
 floorplan-voq_port: $(PORT_BUILD)/floorplan.odb
 place-voq_port: $(PORT_BUILD)/place.odb
+groute-voq_port: $(PORT_BUILD)/groute.odb
 abstract-voq_port: $(PORT_VIEWS)
 picture-voq_port: $(PORT_BUILD)/place.png
 
@@ -52,6 +53,12 @@ $(PORT_BUILD)/place.md5: $(PORT_BUILD)/floorplan.odb $(PORT_SETUP) flow/voq_port
 
 $(PORT_BUILD)/place.odb $(PORT_BUILD)/place.def &: $(PORT_BUILD)/place.md5
 	$(call run_stage,flow/voq_port/place.tcl,,$(PORT_BUILD)/place.log)
+
+$(PORT_BUILD)/groute.md5: $(PORT_BUILD)/place.odb $(PORT_SETUP) flow/voq_port/groute.tcl flow-force
+	$(content_stamp)
+
+$(PORT_BUILD)/groute.odb: $(PORT_BUILD)/groute.md5
+	$(call run_stage,flow/voq_port/groute.tcl,,$(PORT_BUILD)/groute.log)
 
 $(PORT_BUILD)/place.png: $(PORT_BUILD)/place.def flow/lib/picture.py
 	$(PYTHON_EXE) flow/lib/picture.py $< $@

@@ -30,6 +30,7 @@ module hihi_voq_tb;
     logic [31:0] ahb_hrdata;
     logic ahb_irq;
     logic [97:0] scan_out;
+    logic test_mode;
     logic hold_ready;
 
     hihi_voq dut (
@@ -56,7 +57,7 @@ module hihi_voq_tb;
         .ahb_hrdata    (ahb_hrdata),
         .ahb_irq       (ahb_irq),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (98'h0),
         .scan_out      (scan_out)
     );
@@ -64,12 +65,19 @@ module hihi_voq_tb;
     // a single slave on the bus, so hready is its own hreadyout
     assign ahb_hready = ahb_hreadyout & !hold_ready;
 
+    typedef enum {
+        TIMED_CELL,
+        TIMED_BAD_HEADER,
+        TIMED_STRAY
+    } voq_timed_kind;
+
     voq_top_model model;
     voq_arbiter arbiter;
     voq_line_source sources [PORTS];
     voq_ahb_master master;
 
     bit rst_drive;
+    bit test_drive;
     bit running;
     bit [7:0] ready_seen;
     int watchdog;
@@ -79,6 +87,8 @@ module hihi_voq_tb;
     int timed_edge [PORTS][$];
     int timed_queue [PORTS][$];
     logic [47:0] timed_leaves [PORTS][$];
+    voq_timed_kind timed_kind [PORTS][$];
+    int poll_percent;
     int window_start;
     int taken_at_start [PORTS];
     int sent_at_start [PORTS];
@@ -122,10 +132,13 @@ module hihi_voq_tb;
             model.ports[p].check_ready(k, line_ready[p]);
             model.ports[p].fabric_beat(k, fab_valid[p], fab_sop[p], fab_data[256 * p +: 256]);
         end
-        model.top_edge(k, rst_drive);
+        model.top_edge(k, rst_drive, test_drive);
         model.partition_pins(k);
-        for (int p = 0; p < PORTS; p++)
+        for (int p = 0; p < PORTS; p++) begin
             model.ports[p].apply_joins(k);
+            if (k % 16 == 0)
+                model.ports[p].settle(k - 16);
+        end
 
         // line beats
         for (int p = 0; p < PORTS; p++) begin
@@ -134,8 +147,14 @@ module hihi_voq_tb;
                 void'(timed_edge[p].pop_front());
                 if (sources[p].busy)
                     fail(p, "bench error: the line is busy at the edge of a placed header");
-                sources[p].start_cell(timed_queue[p].pop_front(), timed_leaves[p][0] != 0, timed_leaves[p][0], 0);
+                if (timed_kind[p][0] == TIMED_STRAY)
+                    sources[p].start_stray();
+                else
+                    sources[p].start_cell(timed_queue[p][0], timed_leaves[p][0] != 0, timed_leaves[p][0],
+                                          timed_kind[p][0] == TIMED_BAD_HEADER);
+                void'(timed_queue[p].pop_front());
                 void'(timed_leaves[p].pop_front());
+                void'(timed_kind[p].pop_front());
             end
             sources[p].offer(valid, sop, data);
             line_valid[p] = valid;
@@ -187,6 +206,8 @@ module hihi_voq_tb;
         model.grant_word(k, word);
 
         // register port and reset
+        if (poll_percent > 0 && master.idle() && chance(poll_percent))
+            poll_register();
         master.step(k, ahb_hreadyout, ahb_hresp, ahb_hrdata);
         ahb_hsel = master.hsel;
         ahb_haddr = master.haddr;
@@ -197,6 +218,7 @@ module hihi_voq_tb;
         hold_ready = master.hold_ready;
         model.check_irq(k, ahb_irq);
         rst_n = rst_drive;
+        test_mode = test_drive;
     endfunction
 
     // the bench steps between edges, and runs change their settings at the edges
@@ -247,10 +269,33 @@ module hihi_voq_tb;
     endfunction
 
     // a header offered at an exact edge, multicast when leaves are given
-    function automatic void cell_at(int port, int edge_due, int queue, logic [47:0] leaves = '0);
+    function automatic void cell_at(int port, int edge_due, int queue, logic [47:0] leaves = '0,
+                                    voq_timed_kind kind = TIMED_CELL);
         timed_edge[port].push_back(edge_due);
         timed_queue[port].push_back(queue);
         timed_leaves[port].push_back(leaves);
+        timed_kind[port].push_back(kind);
+    endfunction
+
+    // a grant of a request that the arbiter holds, at an exact edge
+    function automatic void grant_at(int port, int queue, int edge_due);
+        if (arbiter.requests[port][queue].size() == 0)
+            fail(port, $sformatf("bench error: no request of queue %0d at the arbiter to grant", queue));
+        else
+            void'(arbiter.requests[port][queue].pop_front());
+        force_grant(port, queue, edge_due);
+    endfunction
+
+    // a register of a random port, or of the top, read under traffic
+    function automatic void poll_register();
+        int port;
+        port = below(PORTS);
+        case (below(4))
+            0: void'(ahb_read(port_address(port, 'h000)));
+            1: void'(ahb_read(port_address(port, 4 * (COUNTER_CELLS_IN + below(COUNTER_WORDS - COUNTER_CELLS_IN)))));
+            2: void'(ahb_read(port_address(port, 'h100 + 4 * below(QUEUES))));
+            default: void'(ahb_read(16'(4 * below(5))));
+        endcase
     endfunction
 
     function automatic void force_grant(int port, int queue, int edge_due);
@@ -283,6 +328,14 @@ module hihi_voq_tb;
             sources[p].leaves_kind = kind;
             sources[p].queue_low = 0;
             sources[p].queue_high = QUEUES - 1;
+        end
+    endfunction
+
+    // bad headers and stray beats on every line, in percent of the cells offered
+    function automatic void line_faults(int bad, int stray);
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].bad_percent = bad;
+            sources[p].stray_percent = stray;
         end
     endfunction
 
@@ -331,11 +384,14 @@ module hihi_voq_tb;
         int low;
         int high;
         int cells;
+        int timed;
         low = 1 << 30;
         high = -1;
         cells = 0;
+        timed = 0;
         for (int p = 0; p < PORTS; p++) begin
             cells += model.ports[p].first_beats;
+            timed += model.ports[p].requests_timed;
             if (model.ports[p].first_beats > 0) begin
                 low = model.ports[p].latency_min < low ? model.ports[p].latency_min : low;
                 high = model.ports[p].latency_max > high ? model.ports[p].latency_max : high;
@@ -343,6 +399,7 @@ module hihi_voq_tb;
         end
         note($sformatf("%0d cells sent, %0d grants and %0d resync entries issued, %0d register transfers",
                        cells, arbiter.grants_sent, arbiter.resyncs_sent, master.transfers));
+        note($sformatf("%0d requests of an idle port timed from the join of their cell", timed));
         if (cells > 0) begin
             $display("FIGURE grant_latency_cycles %0d", high);
             $display("FIGURE grant_latency_spread_cycles %0d", high - low);
@@ -401,10 +458,12 @@ module hihi_voq_tb;
     endtask
 
     task automatic run_multicast();
+        poll_percent = 20;
         traffic(35, 40, LEAVES_ONE);
         tick(800);
         traffic(25, 30, LEAVES_SEVERAL);
         tick(1000);
+        poll_percent = 0;
         drain();
         traffic(1, 100, LEAVES_ALL);
         tick(1500);
@@ -557,6 +616,71 @@ module hihi_voq_tb;
         tick(800);
         drain();
         check_registers(0);
+        test_mode_reset();
+    endtask
+
+    // in test mode rst_n bypasses the synchronizer, so every count from rst_n at the die is two edges shorter
+    task automatic test_mode_reset();
+        voq_ahb_op op;
+        int release_edge;
+        traffic(50, 4);
+        tick(400);
+        test_drive = 1;
+        tick(4);
+        note("chip reset in test mode");
+        rst_drive = 0;
+        tick(6);
+        rst_drive = 1;
+        release_edge = cycle + 1;
+        op = ahb_read(16'h0000, 0);
+        op.start_edge = release_edge + 1;
+        op = ahb_read(port_address(0, 'h000), 1);
+        op.start_edge = release_edge + WINDOW_OK_DELAY - TOP_RESET_DELAY - 2;
+        op = ahb_read(port_address(1, 'h000), 0);
+        op.start_edge = release_edge + WINDOW_OK_DELAY - TOP_RESET_DELAY;
+        ahb_wait();
+        wait_ready();
+        tick(300);
+        test_drive = 0;
+        tick(300);
+        drain();
+        check_registers(0);
+    endtask
+
+    // every queue of every port holds LONG_QUEUE cells at some point, read there and drained while the next fills;
+    // port p fills queue (round + p) so that no two ports meet at a destination
+    task automatic run_long_queues();
+        voq_ahb_op op;
+        bit busy;
+        for (int round = 0; round <= QUEUES; round++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                if (round > 0)
+                    arbiter.queue_hold[p][(round - 1 + p) % QUEUES] = 0;
+                if (round < QUEUES) begin
+                    arbiter.queue_hold[p][(round + p) % QUEUES] = 1;
+                    for (int i = 0; i < LONG_QUEUE; i++)
+                        sources[p].script.push_back((round + p) % QUEUES);
+                end
+            end
+            do begin
+                tick();
+                busy = 0;
+                for (int p = 0; p < PORTS; p++)
+                    if (sources[p].busy || sources[p].script.size() > 0)
+                        busy = 1;
+            end while (busy);
+            tick(2);
+            if (round < QUEUES)
+                for (int p = 0; p < PORTS; p++) begin
+                    op = ahb_read(port_address(p, 'h100 + 4 * ((round + p) % QUEUES)), 0);
+                    op.want_value = LONG_QUEUE;
+                end
+            for (int p = 0; p < PORTS; p++)
+                void'(ahb_read(port_address(p, 'h000), 0));
+            ahb_wait();
+        end
+        drain();
+        check_registers(1);
     endtask
 
     // a write to PORT_SOFT_RESET placed so that the last beat taken is a header (mid_cell) or a second beat;
@@ -614,7 +738,26 @@ module hihi_voq_tb;
         back_to_back_soft_reset(3);
         drain();
         void'(ahb_write(16'h002c, 32'(RESYNC_DEFAULT)));
+        soft_reset_without_window();
         check_registers(0);
+    endtask
+
+    // RESYNC_CYCLES at 0 leaves no window, so a request may follow the clear at once and must name a stored cell
+    task automatic soft_reset_without_window();
+        note("soft reset of every port with RESYNC_CYCLES at 0");
+        for (int p = 0; p < PORTS; p++)
+            void'(ahb_write(16'h0020 + 16'(4 * p), 32'h0));
+        traffic(50, 4);
+        tick(300);
+        void'(ahb_write(16'h0004, 32'hff));
+        void'(ahb_write(16'h0004, 32'h0));
+        ahb_wait();
+        wait_ready();
+        tick(400);
+        drain();
+        for (int p = 0; p < PORTS; p++)
+            void'(ahb_write(16'h0020 + 16'(4 * p), 32'(RESYNC_DEFAULT)));
+        ahb_wait();
     endtask
 
     // PORT_SOFT_RESET and the port's RESYNC_CYCLES written back to back; the long window shows the second write
@@ -730,21 +873,138 @@ module hihi_voq_tb;
         end
         ahb_wait();
 
-        // an ignored grant counted at the edge of the write that clears GRANTS_IGNORED is kept
-        op = ahb_write(port_address(4, 'h014), 32'h0);
-        op.start_edge = cycle + 4;
-        void'(ahb_read(port_address(4, 'h014), 0));
-        op = ahb_write(port_address(5, 'h014), 32'h0);
-        op.start_edge = cycle + 30;
-        void'(ahb_read(port_address(5, 'h014), 0));
-        force_grant(4, QUEUES + 8, cycle + 5);
-        force_grant(5, QUEUES + 8, cycle + 30);
-        force_grant(5, QUEUES + 8, cycle + 32);
+        // events at the edges of clearing writes, every counter of every port, then the top's
+        for (int p = 0; p < PORTS; p++)
+            for (int word = COUNTER_CELLS_IN; word < COUNTER_WORDS; word++)
+                clear_meets_event(p, word);
+        top_clear_meets_event();
+
+        // every register read under traffic against the edge it is read at
+        traffic(60, 10);
+        line_faults(5, 5);
+        poll_percent = 30;
+        stray_percent = 3;
+        tick(1500);
+        poll_percent = 0;
+        stray_percent = 0;
+        line_faults(0, 0);
         ahb_wait();
+        drain();
 
         for (int p = 0; p < PORTS; p++)
             void'(ahb_write(16'h0020 + 16'(4 * p), 32'(RESYNC_DEFAULT)));
+        counters_wrap();
         check_registers(0);
+    endtask
+
+    // an event counted at the edge at which a write clears its counter (address phase A, clear at A + 4) is kept
+    task automatic clear_meets_event(int port, int word);
+        int address_edge;
+        int clear_edge;
+        int queue;
+        queue = (3 * port + word) % QUEUES;
+        ahb_wait();
+        if (word == COUNTER_CELLS_OUT) begin
+            arbiter.hold[port] = 1;
+            cell_at(port, cycle + 2, queue);
+            tick(40);
+        end
+        address_edge = cycle + GRANT_LATENCY + 4;
+        clear_edge = address_edge + 4;
+        case (word)
+            COUNTER_CELLS_IN: cell_at(port, clear_edge - 1, queue);
+            COUNTER_CELLS_OUT: grant_at(port, queue, clear_edge - GRANT_LATENCY);
+            COUNTER_BEATS_DROPPED: cell_at(port, clear_edge - 1, 0, '0, TIMED_STRAY);
+            COUNTER_HEADERS_DROPPED: cell_at(port, clear_edge - 1, QUEUES, '0, TIMED_BAD_HEADER);
+            COUNTER_GRANTS_IGNORED: force_grant(port, QUEUES + word, clear_edge - PORT_GRANT_STAGES - 1);
+            default: arbiter.resync_due[port].push_back(clear_edge - PORT_GRANT_STAGES - 1);
+        endcase
+        write_and_read(port_address(port, 4 * word), 32'h0, address_edge, 1);
+        ahb_wait();
+        arbiter.hold[port] = 0;
+        tick(20);
+    endtask
+
+    // a write with its address phase at an exact edge, and a read of the same register straight after it
+    function automatic void write_and_read(logic [15:0] address, logic [31:0] data, int address_edge, int value);
+        voq_ahb_op op;
+        op = ahb_write(address, data, 0);
+        op.start_edge = address_edge;
+        op = ahb_read(address, 0);
+        op.want_value = value;
+    endfunction
+
+    // a grant word counted at the edge of the write that clears IRQ_STATUS or GNT_CRC_ERRORS (A + 1) is kept
+    task automatic top_clear_meets_event();
+        voq_ahb_op op;
+        int address_edge;
+        void'(ahb_write(16'h0010, 32'h3));
+        void'(ahb_write(16'h000c, 32'h3));
+        op = ahb_read(16'h000c);
+        op.want_value = 0;
+        ahb_wait();
+
+        address_edge = cycle + 4;
+        arbiter.corrupt_edges.push_back(address_edge + 1 - TOP_EVENT_DELAY);
+        write_and_read(16'h000c, 32'h1, address_edge, 1);
+        ahb_wait();
+
+        address_edge = cycle + 4;
+        arbiter.corrupt_edges.push_back(address_edge + 1 - TOP_EVENT_DELAY);
+        write_and_read(16'h0008, 32'h0, address_edge, 1);
+        ahb_wait();
+
+        // a resync entry sets bit 1 while bit 0 is cleared
+        address_edge = cycle + 4;
+        arbiter.resync_due[2].push_back(address_edge + 1 - TOP_EVENT_DELAY);
+        write_and_read(16'h000c, 32'h3, address_edge, 2);
+        ahb_wait();
+        void'(ahb_write(16'h000c, 32'h3));
+        void'(ahb_write(16'h0010, 32'h0));
+        ahb_wait();
+        tick(60);
+    endtask
+
+    // BEATS_DROPPED and GRANTS_IGNORED of every port through their 16-bit wrap: a stray beat and an ignored
+    // grant at every edge
+    task automatic counters_wrap();
+        int start;
+        for (int p = 0; p < PORTS; p++) begin
+            void'(ahb_write(port_address(p, 4 * COUNTER_BEATS_DROPPED), 32'h0));
+            void'(ahb_write(port_address(p, 4 * COUNTER_GRANTS_IGNORED), 32'h0));
+        end
+        ahb_wait();
+        start = cycle;
+        watchdog += COUNTER_SPAN;
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].load_percent = 100;
+            sources[p].stray_percent = 100;
+        end
+        arbiter.filler_queue = QUEUES + 2;
+        tick(COUNTER_SPAN - 120);
+        for (int round = 0; round < 2; round++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                void'(ahb_read(port_address(p, 4 * COUNTER_BEATS_DROPPED), 0));
+                void'(ahb_read(port_address(p, 4 * COUNTER_GRANTS_IGNORED), 0));
+            end
+            ahb_wait();
+        end
+        tick(40);
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].load_percent = 0;
+            sources[p].stray_percent = 0;
+        end
+        arbiter.filler_queue = -1;
+        for (int p = 0; p < PORTS; p++) begin
+            if (model.ports[p].counters[COUNTER_BEATS_DROPPED].value_now() <= COUNTER_SPAN
+                    || model.ports[p].counters[COUNTER_GRANTS_IGNORED].value_now() <= COUNTER_SPAN)
+                fail(p, "bench error: the counters did not pass their wrap");
+            void'(ahb_read(port_address(p, 4 * COUNTER_BEATS_DROPPED), 0));
+            void'(ahb_read(port_address(p, 4 * COUNTER_GRANTS_IGNORED), 0));
+        end
+        ahb_wait();
+        note($sformatf("counters wrapped after %0d edges", cycle - start));
+        drain();
     endtask
 
     task automatic run_bad_headers();
@@ -868,10 +1128,8 @@ module hihi_voq_tb;
     task automatic run_random();
         int port;
         traffic(45, 5);
-        for (int p = 0; p < PORTS; p++) begin
-            sources[p].bad_percent = 4;
-            sources[p].stray_percent = 3;
-        end
+        poll_percent = 10;
+        line_faults(4, 3);
         stray_percent = 2;
         for (int round = 0; round < 24; round++) begin
             tick(100 + below(100));
@@ -892,11 +1150,9 @@ module hihi_voq_tb;
                 default: arbiter.consecutive_port = port;
             endcase
         end
+        poll_percent = 0;
         stray_percent = 0;
-        for (int p = 0; p < PORTS; p++) begin
-            sources[p].bad_percent = 0;
-            sources[p].stray_percent = 0;
-        end
+        line_faults(0, 0);
         ahb_wait();
         drain();
         check_registers(1);
@@ -914,6 +1170,7 @@ module hihi_voq_tb;
             "bad_headers": run_bad_headers();
             "pipeline": run_pipeline();
             "random": run_random();
+            "long_queues": run_long_queues();
             default: fail(-1, {"unknown test ", test_name});
         endcase
     endtask
@@ -921,6 +1178,7 @@ module hihi_voq_tb;
     initial begin
         int seed;
         rst_n = 0;
+        test_mode = 0;
         rst_drive = 0;
         line_valid = '0;
         line_sop = '0;
@@ -944,6 +1202,8 @@ module hihi_voq_tb;
         for (int p = 0; p < PORTS; p++)
             sources[p] = new(p);
         stray_percent = 0;
+        poll_percent = 0;
+        test_drive = 0;
         watchdog = 60000;
         window_start = -1;
         ready_seen = '0;

@@ -20,6 +20,7 @@ package voq_ahb_master_pkg;
         bit check;
         logic [31:0] mask;
         int want_error;
+        longint want_value;
         int start_edge;
         voq_access_kind kind;
         int address_edge;
@@ -37,6 +38,7 @@ package voq_ahb_master_pkg;
             check = !write;
             mask = '1;
             want_error = -1;
+            want_value = -1;
             start_edge = 0;
             done = 0;
         endfunction
@@ -83,8 +85,14 @@ package voq_ahb_master_pkg;
             string name;
             elapsed = edge_now - current.address_edge - current.hold;
             name = $sformatf("%s of %04h at %0d", current.write ? "write" : "read", current.address, current.address_edge);
-            if (edge_now == current.value_edge)
+            if (current.kind != ACCESS_PORT_READ && edge_now == current.value_edge)
                 current.expected = model.read(edge_now, current.address);
+            if (current.kind == ACCESS_PORT_READ && elapsed == last_edge(current.kind))
+                current.expected = model.read(current.value_edge, current.address);
+            if (current.want_value >= 0 && !current.write && elapsed == last_edge(current.kind) && current.kind != ACCESS_ERROR
+                    && current.expected !== 32'(current.want_value))
+                fail(-1, $sformatf("bench error: %s expected %0h by the test, the model gives %0h", name,
+                                   current.want_value, current.expected));
             if (elapsed <= 0) begin
                 if (readyout !== 0 || resp !== 0)
                     fail(-1, $sformatf("%s: held in the last reset cycle, expected hreadyout 0 hresp 0, seen %0b %0b",
@@ -142,9 +150,11 @@ package voq_ahb_master_pkg;
             end
             op.address_edge = edge_now;
             op.kind = model.access(edge_now, op.write, op.address, op.size, op.hold);
-            // a port read shows the registers after edge A + 2, and the model settles grant counts one edge later
-            op.value_edge = edge_now + op.hold + (op.kind == ACCESS_PORT_READ ? 3 : 0);
-            if (edge_now == op.value_edge)
+
+            // a top read shows the registers after edge A, a port read after A + 2, taken from the model's history
+            // once every event of that edge is known
+            op.value_edge = edge_now + op.hold + (op.kind == ACCESS_PORT_READ ? PORT_READ_STATE : 0);
+            if (op.kind != ACCESS_PORT_READ && edge_now == op.value_edge)
                 op.expected = model.read(edge_now, op.address);
             if (op.want_error >= 0 && (op.kind == ACCESS_ERROR) != op.want_error)
                 fail(-1, $sformatf("bench error: access to %04h at %0d expected %s by the test, the model gives %s",

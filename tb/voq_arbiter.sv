@@ -7,6 +7,8 @@ package voq_arbiter_pkg;
         int round_trip;
         int skip_percent;
         bit hold [PORTS];
+        bit queue_hold [PORTS][QUEUE_CODES];
+        int filler_queue;
         bit taken [PORTS];
         int last_grant [PORTS];
         int next_queue [PORTS];
@@ -28,6 +30,7 @@ package voq_arbiter_pkg;
             first_port = 0;
             lose_clear_port = -1;
             consecutive_port = -1;
+            filler_queue = -1;
             grants_sent = 0;
             resyncs_sent = 0;
             for (int p = 0; p < PORTS; p++) begin
@@ -35,6 +38,8 @@ package voq_arbiter_pkg;
                 taken[p] = 0;
                 last_grant[p] = -10;
                 next_queue[p] = 0;
+                for (int q = 0; q < QUEUE_CODES; q++)
+                    queue_hold[p][q] = 0;
             end
             for (int q = 0; q < QUEUES; q++)
                 destination_slot[q] = -1;
@@ -101,7 +106,7 @@ package voq_arbiter_pkg;
             for (int i = 0; i < QUEUES; i++) begin
                 queue = (next_queue[port] + i) % QUEUES;
                 if (requests[port][queue].size() > 0 && requests[port][queue][0] + round_trip <= edge_now
-                        && destination_slot[queue] != edge_now >> 1)
+                        && destination_slot[queue] != edge_now >> 1 && !queue_hold[port][queue])
                     return queue;
             end
             return -1;
@@ -132,6 +137,10 @@ package voq_arbiter_pkg;
                         || chance(skip_percent))
                     continue;
                 queue = pick(port, edge_now);
+                if (queue < 0 && filler_queue >= 0) begin
+                    entries[7 * port +: 7] = entry(filler_queue);
+                    continue;
+                end
                 if (queue < 0)
                     continue;
                 void'(requests[port][queue].pop_front());

@@ -26,9 +26,30 @@ package voq_bench_pkg;
     localparam int REQUEST_PATH = 3;
     localparam int RESET_RESYNC_DELAY = 5;
 
+    // a cell that joins at edge j is requested on req_word after j + 4 at the earliest
+    localparam int REQUEST_AFTER_JOIN = 5;
+
+    // a top event of a grant word sampled at t reaches the top registers at t + 2
+    localparam int TOP_EVENT_DELAY = 2;
+
+    // port register reads return the state after the address phase plus two
+    localparam int PORT_READ_STATE = 2;
+
+    // counters by word offset in a port window
+    localparam int COUNTER_CELLS_IN = 1;
+    localparam int COUNTER_CELLS_OUT = 2;
+    localparam int COUNTER_BEATS_DROPPED = 3;
+    localparam int COUNTER_HEADERS_DROPPED = 4;
+    localparam int COUNTER_GRANTS_IGNORED = 5;
+    localparam int COUNTER_RESYNCS = 6;
+    localparam int COUNTER_WORDS = 7;
+    localparam int COUNTER_SPAN = 1 << 16;
+
+    // cells held in one queue by the long-queue run, well past bit 6 of a queue's length
+    localparam int LONG_QUEUE = 200;
+
     // allowances where the specification fixes no cycle
     localparam int REQUEST_IDLE_MAX = 12;
-    localparam int IRQ_SETTLE = 4;
     localparam int CRC_CHECK_AFTER_RELEASE = 8;
 
     localparam int FAIL_LIMIT = 20;
@@ -156,6 +177,73 @@ package voq_bench_pkg;
             queue = multicast ? lowest_leaf(leaves, -1) : int'(first_beat[61:56]);
             joined = 0;
             leaves_left = multicast ? $countones(leaves) : 1;
+        endfunction
+    endclass
+
+    // a register's value after any recent edge, built from changes stamped with the edge that makes them
+    class voq_trace;
+        int base;
+        int horizon;
+        int zero_edge;
+        int change_edge [$];
+        int change_delta [$];
+
+        function new();
+            base = 0;
+            horizon = -1;
+            zero_edge = -1;
+        endfunction
+
+        // changes before the zero edge are lost, one at it is kept
+        function void add(int edge_now, int delta);
+            if (edge_now < zero_edge)
+                return;
+            change_edge.push_back(edge_now);
+            change_delta.push_back(delta);
+        endfunction
+
+        function void zero(int edge_now);
+            for (int i = 0; i < change_edge.size(); i++) begin
+                if (change_edge[i] < edge_now) begin
+                    change_edge.delete(i);
+                    change_delta.delete(i);
+                    i--;
+                end
+            end
+            base = 0;
+            horizon = edge_now - 1;
+            zero_edge = edge_now;
+        endfunction
+
+        // changes up to this edge are final and no read will ask for an earlier value
+        function void fold(int edge_now);
+            while (change_edge.size() > 0 && change_edge[0] <= edge_now) begin
+                base += change_delta.pop_front();
+                void'(change_edge.pop_front());
+            end
+            if (edge_now > horizon)
+                horizon = edge_now;
+        endfunction
+
+        function int value_after(int edge_now);
+            int value;
+            if (edge_now < horizon)
+                fail(-1, $sformatf("bench error: register value after edge %0d asked, history starts at %0d",
+                                   edge_now, horizon));
+            value = base;
+            foreach (change_edge[i])
+                if (change_edge[i] <= edge_now)
+                    value += change_delta[i];
+            return value;
+        endfunction
+
+        // the value as the model stands, every known change included
+        function int value_now();
+            int value;
+            value = base;
+            foreach (change_delta[i])
+                value += change_delta[i];
+            return value;
         endfunction
     endclass
 

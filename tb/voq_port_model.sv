@@ -14,6 +14,12 @@ package voq_port_model_pkg;
     } voq_grant;
 
     typedef struct {
+        int edge_due;
+        int queue;
+        int joined;
+    } voq_request_due;
+
+    typedef struct {
         int partition_edge;
         logic [6:0] entry;
         bit dropped_word;
@@ -43,6 +49,11 @@ package voq_port_model_pkg;
         int outstanding [QUEUE_CODES];
         int passed_over [QUEUE_CODES];
         voq_cell by_tag [int unsigned];
+        int join_edges [$];
+        int join_queues [$];
+        voq_request_due requests_due [$];
+        int last_request_edge;
+        int last_request_queue;
 
         // grants and fabric
         voq_grant_entry grant_entries [$];
@@ -59,21 +70,17 @@ package voq_port_model_pkg;
         int window_end;
         int idle_edges;
 
-        // counters
-        logic [15:0] cells_in;
-        logic [15:0] cells_out;
-        logic [15:0] beats_dropped;
-        logic [15:0] headers_dropped;
-        logic [15:0] grants_ignored;
-        logic [15:0] resyncs;
-        int ignored_cleared;
-        int resyncs_cleared;
+        // registers by the edge of each change
+        voq_trace counters [COUNTER_WORDS];
+        voq_trace held_trace;
+        voq_trace length_trace [QUEUE_CODES];
 
         // figures
         int latency_min;
         int latency_max;
         int cells_taken;
         int first_beats;
+        int requests_timed;
 
         function new(int port);
             this.port = port;
@@ -86,14 +93,23 @@ package voq_port_model_pkg;
             latency_max = -1;
             cells_taken = 0;
             first_beats = 0;
+            requests_timed = 0;
             phase = REQUESTS_RESET;
             stale_until = -1;
             clear_started = -10;
             window_end = -1;
-            wipe();
+            last_request_edge = -10;
+            last_request_queue = -1;
+            for (int i = 0; i < COUNTER_WORDS; i++)
+                counters[i] = new();
+            held_trace = new();
+            for (int q = 0; q < QUEUES; q++)
+                length_trace[q] = new();
+            wipe(0);
         endfunction
 
-        function void wipe();
+        // the logic in reset at this edge
+        function void wipe(int edge_now);
             second_expected = 0;
             receiving = null;
             joining.delete();
@@ -106,19 +122,28 @@ package voq_port_model_pkg;
                 passed_over[q] = 0;
             end
             by_tag.delete();
+            join_edges.delete();
+            join_queues.delete();
+            requests_due.delete();
             granted.delete();
             last_accept_edge = -10;
             second_beat_due = 0;
             sending = null;
             idle_edges = 0;
-            cells_in = 0;
-            cells_out = 0;
-            beats_dropped = 0;
-            headers_dropped = 0;
-            grants_ignored = 0;
-            resyncs = 0;
-            ignored_cleared = -1;
-            resyncs_cleared = -1;
+            for (int i = 0; i < COUNTER_WORDS; i++)
+                counters[i].zero(edge_now + 1);
+            held_trace.zero(edge_now + 1);
+            for (int q = 0; q < QUEUES; q++)
+                length_trace[q].zero(edge_now + 1);
+        endfunction
+
+        // no read asks for a value this old
+        function void settle(int edge_now);
+            for (int i = 0; i < COUNTER_WORDS; i++)
+                counters[i].fold(edge_now);
+            held_trace.fold(edge_now);
+            for (int q = 0; q < QUEUES; q++)
+                length_trace[q].fold(edge_now);
         endfunction
 
         function bit logic_in_reset(int edge_now);
@@ -174,7 +199,7 @@ package voq_port_model_pkg;
             if (started && edge_now == reset_edge + 1 && second_expected)
                 note($sformatf("port %0d: reset cuts a cell between its beats", port));
             if (logic_in_reset(edge_now)) begin
-                wipe();
+                wipe(edge_now);
                 if (!started && edge_now == reset_edge + LOGIC_RESET_DELAY)
                     started = 1;
             end
@@ -195,13 +220,13 @@ package voq_port_model_pkg;
                 return;
             end
             if (!sop) begin
-                beats_dropped++;
+                counters[COUNTER_BEATS_DROPPED].add(edge_now + 1, 1);
                 return;
             end
             second_expected = 1;
             receiving = null;
             if (header_bad(data[63:0])) begin
-                headers_dropped++;
+                counters[COUNTER_HEADERS_DROPPED].add(edge_now + 1, 1);
                 return;
             end
             stored = new(data);
@@ -209,9 +234,10 @@ package voq_port_model_pkg;
                 fail(port, $sformatf("bench error: tag %08h taken twice", stored.tag));
             by_tag[stored.tag] = stored;
             receiving = stored;
-            cells_in++;
+            counters[COUNTER_CELLS_IN].add(edge_now + 1, 1);
             cells_taken++;
             held++;
+            held_trace.add(edge_now, 1);
         endfunction
 
         function void join_queue(voq_cell stored, int queue, int edge_now);
@@ -219,7 +245,10 @@ package voq_port_model_pkg;
             stored.joined = edge_now;
             members[queue].push_back(stored);
             length[queue]++;
+            length_trace[queue].add(edge_now, 1);
             unrequested[queue]++;
+            join_edges.push_back(edge_now);
+            join_queues.push_back(queue);
         endfunction
 
         // cells whose second beat was taken at edge k - 1 join at edge k
@@ -248,6 +277,7 @@ package voq_port_model_pkg;
                     fail(port, $sformatf("second beat of cell %08h differs", sending.tag));
                 if (sending != null && sending.leaves_left == 0) begin
                     held--;
+                    held_trace.add(edge_now, -1);
                     by_tag.delete(sending.tag);
                 end
                 sending = null;
@@ -309,7 +339,7 @@ package voq_port_model_pkg;
                 fail(port, $sformatf("first beat of cell %08h differs: expected %h seen %h",
                                      stored.tag, stored.beat[0][127:0], data[127:0]));
             members[grant.queue].delete(index);
-            cells_out++;
+            counters[COUNTER_CELLS_OUT].add(edge_now, 1);
             stored.leaves_left--;
             sending = stored;
             if (stored.leaves_left > 0)
@@ -330,8 +360,7 @@ package voq_port_model_pkg;
         endfunction
 
         function void resync(int edge_now);
-            if (edge_now + 1 >= resyncs_cleared)
-                resyncs++;
+            counters[COUNTER_RESYNCS].add(edge_now + 1, 1);
             stale_until = edge_now + REQUEST_PATH;
             start_clear(edge_now);
         endfunction
@@ -364,12 +393,12 @@ package voq_port_model_pkg;
                 return;
             end
             if (queue >= QUEUES || last_accept_edge == edge_taken - 1 || outstanding[queue] == 0) begin
-                if (edge_taken + 1 >= ignored_cleared)
-                    grants_ignored++;
+                counters[COUNTER_GRANTS_IGNORED].add(edge_taken + 1, 1);
                 return;
             end
             outstanding[queue]--;
             length[queue]--;
+            length_trace[queue].add(edge_taken + 1, -1);
             granted.push_back('{edge_sampled: edge_taken - PORT_GRANT_STAGES, queue: queue});
             last_accept_edge = edge_taken;
         endfunction
@@ -394,14 +423,90 @@ package voq_port_model_pkg;
             end
         endfunction
 
+        // cells of a queue that joined too late to be requested at this edge
+        function int recent_joins(int queue, int edge_now);
+            int count;
+            count = 0;
+            for (int i = members[queue].size() - 1; i >= 0; i--) begin
+                if (members[queue][i].joined <= edge_now - REQUEST_AFTER_JOIN)
+                    break;
+                count++;
+            end
+            return count;
+        endfunction
+
+        // no reset, clear or window near a request expected for a cell that joined at edge j
+        function bit request_quiet(int joined, int edge_now);
+            return !pin_low && reset_edge < joined && release_edge < joined && phase == REQUESTS_NORMAL
+                && (clears_due.size() == 0 || clears_due[0] > edge_now) && clear_started + 1 < joined - 3
+                && edge_now > stale_until;
+        endfunction
+
+        // an idle port requests a cell that joins at edge j on req_word after j + 4, sampled at j + 5
+        function void check_request_due(int edge_now, logic [6:0] entry);
+            voq_request_due due;
+            while (requests_due.size() > 0 && requests_due[0].edge_due <= edge_now) begin
+                due = requests_due.pop_front();
+                if (due.edge_due < edge_now || !request_quiet(due.joined, edge_now))
+                    continue;
+                requests_timed++;
+                if (!entry[6] || int'(entry[5:0]) != due.queue)
+                    fail(port, $sformatf("the only cell to request joined queue %0d at edge %0d: request expected at edge %0d, seen valid %0b queue %0d",
+                                         due.queue, due.joined, edge_now, entry[6], entry[5:0]));
+            end
+        endfunction
+
+        // after the requests written up to edge j are seen, a lone join at j with nothing else to request
+        function void expect_idle_request(int edge_now);
+            int joined;
+            int at_join;
+            int since_join;
+            int queue;
+            int total;
+            joined = edge_now - REQUEST_PATH;
+            while (join_edges.size() > 0 && join_edges[0] < joined) begin
+                void'(join_edges.pop_front());
+                void'(join_queues.pop_front());
+            end
+            at_join = 0;
+            since_join = 0;
+            queue = -1;
+            foreach (join_edges[i]) begin
+                since_join++;
+                if (join_edges[i] == joined) begin
+                    at_join++;
+                    queue = join_queues[i];
+                end
+            end
+            if (at_join != 1 || outstanding[queue] >= REQ_DEPTH - 1)
+                return;
+            total = 0;
+            for (int q = 0; q < QUEUES; q++)
+                total += unrequested[q];
+            if (total == since_join)
+                requests_due.push_back('{edge_due: joined + REQUEST_AFTER_JOIN, queue: queue, joined: joined});
+        endfunction
+
         // request entry sampled on req_word at edge k
         function void request_entry(int edge_now, logic [6:0] entry, int resync_cycles);
-            int queue;
-            queue = int'(entry[5:0]);
             if (!started)
                 return;
             if (phase == REQUESTS_WINDOW && edge_now > window_end)
                 phase = REQUESTS_NORMAL;
+            if (entry[6] && entry[5:0] != 6'(CODE_RESERVED)) begin
+                if (edge_now == last_request_edge + 1 && int'(entry[5:0]) == last_request_queue)
+                    fail(port, $sformatf("queue %0d requested at two consecutive edges", last_request_queue));
+                last_request_edge = edge_now;
+                last_request_queue = int'(entry[5:0]);
+            end
+            check_request_due(edge_now, entry);
+            take_request(edge_now, entry, resync_cycles);
+            expect_idle_request(edge_now);
+        endfunction
+
+        function void take_request(int edge_now, logic [6:0] entry, int resync_cycles);
+            int queue;
+            queue = int'(entry[5:0]);
             if (clears_due.size() > 0 && clears_due[0] < edge_now)
                 fail(port, $sformatf("no clear entry at edge %0d", clears_due.pop_front()));
 
@@ -444,6 +549,9 @@ package voq_port_model_pkg;
             else if (unrequested[queue] == 0 || outstanding[queue] >= REQ_DEPTH)
                 fail(port, $sformatf("request for queue %0d with %0d cells to request and %0d outstanding",
                                      queue, unrequested[queue], outstanding[queue]));
+            else if (unrequested[queue] <= recent_joins(queue, edge_now))
+                fail(port, $sformatf("request for queue %0d ahead of its cell: every cell to request joined after edge %0d",
+                                     queue, edge_now - REQUEST_AFTER_JOIN));
             else begin
                 unrequested[queue]--;
                 outstanding[queue]++;
@@ -451,37 +559,23 @@ package voq_port_model_pkg;
             end
         endfunction
 
+        // a register as it stands after edge n
         function logic [31:0] read(int offset, int edge_now);
             int word;
             word = offset >> 2;
             if (word >= 64 && word < 64 + QUEUES)
-                return 32'(length[word - 64]);
-            case (word)
-                0: return free_list_built(edge_now) ? 32'h1_0000 | 32'(BUFFERS - held) : 32'h0;
-                1: return 32'(cells_in);
-                2: return 32'(cells_out);
-                3: return 32'(beats_dropped);
-                4: return 32'(headers_dropped);
-                5: return 32'(grants_ignored);
-                6: return 32'(resyncs);
-                default: return 32'h0;
-            endcase
+                return 32'(length_trace[word - 64].value_after(edge_now));
+            if (word == 0)
+                return free_list_built(edge_now + 1) ? 32'h1_0000 | 32'(BUFFERS - held_trace.value_after(edge_now)) : 32'h0;
+            if (word < COUNTER_WORDS)
+                return 32'(counters[word].value_after(edge_now)) & 32'hffff;
+            return 32'h0;
         endfunction
 
+        // a write to a counter clears it at edge n, and an event counted at n is kept
         function void write(int offset, int edge_now);
-            if (offset >> 2 == 5)
-                ignored_cleared = edge_now;
-            if (offset >> 2 == 6)
-                resyncs_cleared = edge_now;
-            case (offset >> 2)
-                1: cells_in = 0;
-                2: cells_out = 0;
-                3: beats_dropped = 0;
-                4: headers_dropped = 0;
-                5: grants_ignored = 0;
-                6: resyncs = 0;
-                default: ;
-            endcase
+            if (offset >> 2 >= COUNTER_CELLS_IN && offset >> 2 < COUNTER_WORDS)
+                counters[offset >> 2].zero(edge_now);
         endfunction
     endclass
 

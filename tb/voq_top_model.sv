@@ -17,6 +17,12 @@ package voq_top_model_pkg;
         logic [31:0] value;
     } voq_write_effect;
 
+    typedef struct {
+        int edge_due;
+        bit crc_error;
+        bit resync;
+    } voq_top_event;
+
     localparam int HISTORY = 16;
 
     class voq_top_model;
@@ -29,6 +35,7 @@ package voq_top_model_pkg;
         int chip_reset_edge;
         int chip_release_edge;
         int window_ok_from [PORTS];
+        bit bypass;
 
         // registers
         logic [7:0] port_enable;
@@ -38,8 +45,9 @@ package voq_top_model_pkg;
         logic [1:0] irq_enable;
         logic [7:0] resync_cycles [PORTS];
         voq_write_effect effects [$];
-        bit irq_level;
-        int irq_changed;
+        voq_top_event events [$];
+        bit irq_source [HISTORY];
+        bit irq_after [HISTORY];
 
         function new();
             for (int p = 0; p < PORTS; p++) begin
@@ -50,11 +58,12 @@ package voq_top_model_pkg;
                 die_low[i] = 1;
                 soft_after[i] = '0;
                 top_reset_after[i] = 1;
+                irq_source[i] = 0;
+                irq_after[i] = 0;
             end
             chip_reset_edge = -1;
             chip_release_edge = -1;
-            irq_level = 0;
-            irq_changed = 0;
+            bypass = 0;
             reset_registers();
         endfunction
 
@@ -69,19 +78,26 @@ package voq_top_model_pkg;
                 ports[p].enable = 1;
             end
             effects.delete();
+            events.delete();
         endfunction
 
         function bit top_in_reset_after(int edge_now);
             return top_reset_after[edge_now % HISTORY];
         endfunction
 
-        function bit started();
-            return chip_reset_edge >= 0 && cycle > chip_reset_edge + TOP_RESET_DELAY;
+        // edges from rst_n at the die to the top's registers, none when test_mode bypasses the synchronizer
+        function int sync_delay();
+            return bypass ? 0 : TOP_RESET_DELAY;
         endfunction
 
-        // rst_n as driven for edge k, then register effects due at k
-        function void top_edge(int edge_now, bit rst_n);
+        function bit started();
+            return chip_reset_edge >= 0 && cycle > chip_reset_edge + sync_delay();
+        endfunction
+
+        // rst_n and test_mode as driven for edge k, then register effects due at k
+        function void top_edge(int edge_now, bit rst_n, bit test_mode);
             bit was_low;
+            bypass = test_mode;
             was_low = die_low[(edge_now + HISTORY - 1) % HISTORY];
             die_low[edge_now % HISTORY] = !rst_n;
             if (!rst_n && (!was_low || chip_reset_edge < 0)) begin
@@ -92,13 +108,14 @@ package voq_top_model_pkg;
             if (rst_n && was_low && chip_reset_edge >= 0) begin
                 chip_release_edge = edge_now;
                 for (int p = 0; p < PORTS; p++)
-                    window_ok_from[p] = edge_now + WINDOW_OK_DELAY;
+                    window_ok_from[p] = edge_now + WINDOW_OK_DELAY - TOP_RESET_DELAY + sync_delay();
             end
             top_reset_after[edge_now % HISTORY] = edge_now < TOP_RESET_DELAY + 1
-                                               || die_low[(edge_now + HISTORY - TOP_RESET_DELAY) % HISTORY];
+                                               || die_low[(edge_now + HISTORY - sync_delay()) % HISTORY];
             if (top_reset_after[edge_now % HISTORY])
                 reset_registers();
 
+            // writes first, so an event at the edge of a clearing write is kept
             for (int i = 0; i < effects.size(); i++) begin
                 if (effects[i].edge_due == edge_now) begin
                     apply(effects[i], edge_now);
@@ -106,15 +123,22 @@ package voq_top_model_pkg;
                     i--;
                 end
             end
-            soft_after[edge_now % HISTORY] = soft_reset;
-            irq_update(edge_now);
-        endfunction
-
-        function void irq_update(int edge_now);
-            if ((|(irq_status & irq_enable)) != irq_level) begin
-                irq_level = |(irq_status & irq_enable);
-                irq_changed = edge_now;
+            while (events.size() > 0 && events[0].edge_due <= edge_now) begin
+                if (!top_in_reset_after(edge_now - 1) && !top_in_reset_after(edge_now)) begin
+                    if (events[0].crc_error) begin
+                        crc_errors++;
+                        irq_status[0] = 1;
+                    end
+                    if (events[0].resync)
+                        irq_status[1] = 1;
+                end
+                void'(events.pop_front());
             end
+            soft_after[edge_now % HISTORY] = soft_reset;
+
+            // ahb_irq after edge k follows IRQ_STATUS and IRQ_ENABLE after k - 1
+            irq_after[edge_now % HISTORY] = !top_in_reset_after(edge_now) && irq_source[(edge_now + HISTORY - 1) % HISTORY];
+            irq_source[edge_now % HISTORY] = |(irq_status & irq_enable);
         endfunction
 
         function void apply(voq_write_effect effect, int edge_now);
@@ -151,30 +175,28 @@ package voq_top_model_pkg;
             if (edge_now < PIN_RESET_DELAY + 1)
                 return;
             for (int p = 0; p < PORTS; p++) begin
-                low = die_low[(edge_now + HISTORY - PIN_RESET_DELAY) % HISTORY]
-                   || soft_after[(edge_now + HISTORY - 2) % HISTORY][p];
+                low = top_in_reset_after(edge_now - 1) || soft_after[(edge_now + HISTORY - 2) % HISTORY][p];
                 ports[p].reset_pin(edge_now, low);
             end
         endfunction
 
-        // grant word sampled at edge k
+        // grant word sampled at edge k; its events reach the top's registers at k + 2 unless either edge is in reset
         function void grant_word(int edge_now, logic [63:0] word);
-            bit counted;
-            counted = !die_low[(edge_now + HISTORY - 1) % HISTORY] && !top_in_reset_after(edge_now);
+            bit resync;
             if (!word_good(word)) begin
-                if (counted) begin
-                    crc_errors++;
-                    irq_status[0] = 1;
-                end
+                events.push_back('{edge_due: edge_now + TOP_EVENT_DELAY, crc_error: 1, resync: 0});
                 for (int p = 0; p < PORTS; p++)
                     ports[p].grant_word(edge_now, '0, 1);
                 return;
             end
+            resync = 0;
             for (int p = 0; p < PORTS; p++) begin
-                if (entry_of(word, p) == entry(CODE_RESERVED) && counted)
-                    irq_status[1] = 1;
+                if (entry_of(word, p) == entry(CODE_RESERVED))
+                    resync = 1;
                 ports[p].grant_word(edge_now, entry_of(word, p), 0);
             end
+            if (resync)
+                events.push_back('{edge_due: edge_now + TOP_EVENT_DELAY, crc_error: 0, resync: 1});
         endfunction
 
         // an address phase at the slave's last reset edge is held one cycle and served as if it came next,
@@ -185,7 +207,7 @@ package voq_top_model_pkg;
             int served;
             window = int'(address[15:12]);
             hold = top_in_reset_after(edge_now);
-            if (hold && die_low[(edge_now + HISTORY - 1) % HISTORY])
+            if (hold && die_low[(edge_now + HISTORY - (bypass ? 0 : 1)) % HISTORY])
                 return ACCESS_ERROR;
             served = edge_now + hold;
             if (size != 3'd2 || address[1:0] != 2'b00 || window > PORTS)
@@ -224,12 +246,15 @@ package voq_top_model_pkg;
             return 32'h0;
         endfunction
 
+        // ahb_irq sampled at edge k
         function void check_irq(int edge_now, bit seen);
-            if (!started() || edge_now - irq_changed <= IRQ_SETTLE)
+            bit expected;
+            if (!started())
                 return;
-            if (seen !== irq_level)
+            expected = irq_after[(edge_now + HISTORY - 1) % HISTORY];
+            if (seen !== expected)
                 fail(-1, $sformatf("ahb_irq expected %0b seen %0b (IRQ_STATUS %0h, IRQ_ENABLE %0h)",
-                                   irq_level, seen, irq_status, irq_enable));
+                                   expected, seen, irq_status, irq_enable));
         endfunction
     endclass
 

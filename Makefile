@@ -11,3 +11,4 @@ include mk/model.mk
 include flow/synth.mk
 include flow/flow.mk
 include mk/checks.mk
+include mk/scan.mk

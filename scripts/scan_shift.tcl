@@ -72,30 +72,36 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set net [[find_port "scan_in\[$k\]"] getNet]
     set length 0
     set inverted 0
-    set end ""
-    while {$net ne "NULL" && $length <= $scan_flops} {
-        set reached [chain_reach $net 0]
+    set fault ""
+    while {$fault eq ""} {
+        set reached [expr {$net eq "NULL" ? {} : [chain_reach $net 0]}]
         if {[llength $reached] != 1} {
-            puts "chain $k: [llength $reached] scan inputs or outputs follow flop $length"
+            set fault "broken after $length flops, [llength $reached] scan inputs or outputs follow"
             break
         }
         lassign [lindex $reached 0] kind object stage_inverted
         set inverted [expr {$inverted ^ $stage_inverted}]
         if {$kind eq "port"} {
-            set end $object
+            if {$object ne "scan_out\[$k\]"} {
+                set fault "ends on $object after $length flops"
+            }
             break
         }
         incr length
         set output [cell_output $object]
-        if {$output eq "NULL"} {
-            break
+        if {$length > $scan_flops} {
+            set fault "loops back on itself"
+        } elseif {$output eq "NULL"} {
+            set fault "broken at [$object getName], which has no output"
+        } else {
+            set inverted [expr {$inverted ^ ([[$output getMTerm] getName] eq "QN")}]
+            set net [$output getNet]
         }
-        set inverted [expr {$inverted ^ ([[$output getMTerm] getName] eq "QN")}]
-        set net [$output getNet]
     }
-    if {$end ne "scan_out\[$k\]"} {
-        puts "chain $k: broken after $length flops, ends at [expr {$end eq {} ? {no scan output} : $end}]"
+    if {$fault ne ""} {
+        puts "chain $k FAIL: $fault"
         incr faults
+        continue
     }
     set polarity [expr {$inverted ? "inverted" : "true"}]
     puts [format "chain %2d  scan_in\[%d\] to scan_out\[%d\]  %d flops  %s" $k $k $k $length $polarity]

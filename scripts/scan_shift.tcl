@@ -111,6 +111,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
 if {$faults > 0} {
     stage_error "$faults of $chain_count chains do not reach their scan output"
 }
+set chained [tcl::mathop::+ {*}$lengths]
+if {$chained != $scan_flops} {
+    stage_error "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
+}
 
 # chain facts for the testbench, first chain last in each vector
 set facts [open $out_dir/scan_chains.svh w]
@@ -162,4 +166,4 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells [dict keys $physical] $out_dir/netlist.v
-puts "scan: $chain_count chains, $scan_flops scan flops, netlist written to $out_dir/netlist.v"
+puts "scan: $chain_count chains hold all $scan_flops scan flops, netlist written to $out_dir/netlist.v"

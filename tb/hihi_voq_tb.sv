@@ -549,9 +549,12 @@ module hihi_voq_tb;
         tick(100);
         void'(ahb_write(16'h0010, 32'h3));
 
-        // resync entries in two consecutive words make one clear
+        // resync entries in two consecutive words make one clear, and so do two dropped words
         arbiter.resync_due[3].push_back(cycle + 5);
         arbiter.resync_due[3].push_back(cycle + 6);
+        tick(80);
+        arbiter.corrupt_edges.push_back(cycle + 5);
+        arbiter.corrupt_edges.push_back(cycle + 6);
         tick(80);
 
         // a lost request word, then a lost clear whose resync falls inside the window
@@ -564,6 +567,19 @@ module hihi_voq_tb;
         arbiter.resync_delay = ROUND_TRIP;
         if (arbiter.lose_clear_port >= 0)
             fail(6, "bench error: no clear of port 6 was seen to lose");
+
+        // a window of the minimum length, and the resync for its lost clear sampled by the partition at the
+        // window's last edge
+        void'(ahb_write(16'h0020 + 16'(4 * 6), 32'(RESYNC_MINIMUM)));
+        ahb_wait();
+        arbiter.resync_due[6].push_back(cycle + 5);
+        arbiter.lose_clear_port = 6;
+        arbiter.resync_delay = RESYNC_MINIMUM - REQUEST_PATH - PORT_GRANT_STAGES;
+        tick(120);
+        arbiter.resync_delay = ROUND_TRIP;
+        if (arbiter.lose_clear_port >= 0)
+            fail(6, "bench error: no clear of port 6 was seen to lose");
+        void'(ahb_write(16'h0020 + 16'(4 * 6), 32'(RESYNC_DEFAULT)));
 
         // two grants to one port in consecutive words, then grants without requests
         arbiter.consecutive_port = 4;
@@ -590,10 +606,13 @@ module hihi_voq_tb;
         traffic(50, 4);
         tick(700);
 
-        // grants at the release, just before the port logic leaves reset and at that edge
+        // grants at the release, just before the port logic leaves reset and at that edge; the last port gets
+        // a resync entry at every edge of reset instead, and words with a bad CRC come in between
         release_edge = cycle + 11;
+        faults_in_reset(release_edge - 9, release_edge, PORTS - 1, 0);
         for (int p = 0; p < PORTS; p++) begin
-            force_grant(p, p, release_edge);
+            if (p < PORTS - 1)
+                force_grant(p, p, release_edge);
             force_grant(p, p, release_edge + PIN_RESET_DELAY + LOGIC_RESET_DELAY - PORT_GRANT_STAGES - 1);
             force_grant(p, p, release_edge + PIN_RESET_DELAY + LOGIC_RESET_DELAY - PORT_GRANT_STAGES);
         end
@@ -619,6 +638,16 @@ module hihi_voq_tb;
         test_mode_reset();
     endtask
 
+    // grant words whose registers are in reset reach no port and no register: a resync entry for one port at
+    // every edge, and a bad CRC at every other edge, ending with a bad CRC or a resync at the last edge
+    function automatic void faults_in_reset(int first, int last, int port, bit corrupt_last);
+        for (int edge_due = first; edge_due <= last; edge_due++) begin
+            arbiter.resync_due[port].push_back(edge_due);
+            if ((last - edge_due) % 2 == (corrupt_last ? 0 : 1))
+                arbiter.corrupt_edges.push_back(edge_due);
+        end
+    endfunction
+
     // in test mode rst_n bypasses the synchronizer, so every count from rst_n at the die is two edges shorter
     task automatic test_mode_reset();
         voq_ahb_op op;
@@ -628,6 +657,7 @@ module hihi_voq_tb;
         test_drive = 1;
         tick(4);
         note("chip reset in test mode");
+        faults_in_reset(cycle + 1, cycle + 5, 0, 1);
         rst_drive = 0;
         tick(6);
         rst_drive = 1;
@@ -744,13 +774,35 @@ module hihi_voq_tb;
 
     // RESYNC_CYCLES at 0 leaves no window, so a request may follow the clear at once and must name a stored cell
     task automatic soft_reset_without_window();
+        voq_ahb_op op;
+        logic [7:0] mask;
+        int address_edge;
         note("soft reset of every port with RESYNC_CYCLES at 0");
         for (int p = 0; p < PORTS; p++)
             void'(ahb_write(16'h0020 + 16'(4 * p), 32'h0));
         traffic(50, 4);
         tick(300);
-        void'(ahb_write(16'h0004, 32'hff));
-        void'(ahb_write(16'h0004, 32'h0));
+
+        // the ports enter reset one by one, each window answering ERROR from the access after the write, and
+        // leave it one by one, each answering OKAY from seven edges after its clearing write
+        mask = 0;
+        for (int p = 0; p < PORTS; p++) begin
+            mask |= 8'(1 << p);
+            void'(ahb_write(16'h0004, 32'(mask)));
+            void'(ahb_read(port_address(p, 'h000), 1));
+        end
+        void'(ahb_read(16'h0004));
+        for (int p = 0; p < PORTS; p++) begin
+            ahb_wait();
+            address_edge = cycle + 4;
+            mask &= ~8'(1 << p);
+            op = ahb_write(16'h0004, 32'(mask));
+            op.start_edge = address_edge;
+            op = ahb_read(port_address(p, 'h000), 1);
+            op.start_edge = address_edge + WINDOW_OK_DELAY - 2;
+            op = ahb_read(port_address(p, 'h000), 0);
+            op.start_edge = address_edge + WINDOW_OK_DELAY;
+        end
         ahb_wait();
         wait_ready();
         tick(400);
@@ -811,10 +863,18 @@ module hihi_voq_tb;
             void'(ahb_read(port_address(bit_index - 5, 4 << bit_index | 4)));
         end
 
-        // read and write registers of the top
+        // read and write registers of the top, every bit both ways
         void'(ahb_write(16'h0000, 32'h5a));
         void'(ahb_read(16'h0000));
+        void'(ahb_write(16'h0000, 32'ha5));
+        void'(ahb_read(16'h0000));
         void'(ahb_write(16'h0000, 32'hff));
+        for (int pattern = 0; pattern < 2; pattern++) begin
+            for (int p = 0; p < PORTS; p++)
+                void'(ahb_write(16'h0020 + 16'(4 * p), pattern == 0 ? 32'h5a : 32'ha5));
+            for (int p = 0; p < PORTS; p++)
+                void'(ahb_read(16'h0020 + 16'(4 * p)));
+        end
         void'(ahb_write(16'h0010, 32'h3));
         void'(ahb_read(16'h0010));
         void'(ahb_write(16'h0010, 32'h0));

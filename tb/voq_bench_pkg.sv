@@ -20,6 +20,7 @@ package voq_bench_pkg;
     localparam int WINDOW_OK_DELAY = 7;
     localparam int ENABLE_DELAY = 3;
     localparam int RESYNC_DEFAULT = 24;
+    localparam int RESYNC_MINIMUM = 20;
     localparam int ROUND_TRIP = 16;
 
     // a request written at partition edge c is on req_word after c + 2, read by the bench at c + 3

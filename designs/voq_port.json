@@ -51,6 +51,7 @@
       "+test=registers",
       "+test=bad_headers",
       "+test=pipeline",
+      "+test=long_queues",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -76,8 +76,12 @@ ci:
 	$(call run_steps,$(CI_BESIDE),$(CI_STEPS),$(CI_STEP_SECONDS))
 
 # hours long and outside ci, so both levels are rebuilt before the command and the own scripts run
-SIGNOFF_STEPS := final-voq_port abstract-voq_port signoff-voq_port final-hihi_voq signoff-hihi_voq check-floorplan xcheck
+SIGNOFF_STEPS := final-voq_port gds-voq_port abstract-voq_port signoff-voq_port \
+	final-hihi_voq gds-hihi_voq signoff-hihi_voq \
+	check-floorplan xcheck scan-shift-voq_port scan-shift-hihi_voq
 
+# chains are shifted through the routed databases
+signoff: export SCAN_STAGE = final
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "make signoff needs a clean checkout: commit or remove the changes first"; exit 1; }
 	rm -rf $(BUILD)/voq_port $(BUILD)/hihi_voq

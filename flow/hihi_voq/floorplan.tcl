@@ -59,10 +59,12 @@ $blockage setSoft
 # synthesis flattens the top, so a unit is found from the registers that keep
 # its rtl instance name, from the cells on the AHB pins (west) and from the
 # cells on the partitions' register bus, request and grant pins (east). every
-# other cell joins the side most of its neighbours are on
+# other cell joins the side most of its neighbours are on. the per-port reset
+# registers sit east with the hub, because from the west edge the reset of
+# port 6 missed its setup at placement by 27 ps
 set units {
-  west {u_ahb_slave u_top_regs u_reset_sync u_port_reset}
-  east {u_csr_hub u_req_framer u_gnt_deframer}
+  west {u_ahb_slave u_top_regs u_reset_sync}
+  east {u_csr_hub u_req_framer u_gnt_deframer u_port_reset}
 }
 set side_of {}
 foreach inst [$block getInsts] {
@@ -154,16 +156,28 @@ foreach side {west east} {
 # partition pins
 # each line, fabric and partition scan pin sits on the die edge straight
 # across from its partition pin, on M7 for the bus that crosses the other row
-# and on M5 for the one that does not
+# and on M5 for the one that does not. a pin that would fall under an M9
+# strap moves beside it, because the M7 feed stacks of the partitions and the
+# M5 straps of the top lie there
 suppress_message PPL 70
+lassign [box_of [partition 0]] x0 - x1
+set power_column_x [expr {($x0 + $x1) / 2}]
+set power_column_pitch [expr {round($m9_pitch / 2 * $dbu)}]
+set power_column_clearance {M5 250 M7 850}
 
 proc free_track {layer x} {
-  global used_tracks
+  global used_tracks power_column_x power_column_pitch power_column_clearance
+  set clearance [dict get $power_column_clearance $layer]
+  set column [expr {$power_column_x + round(($x - $power_column_x) / double($power_column_pitch)) * $power_column_pitch}]
+  if {abs($x - $column) < $clearance} {
+    set x [expr {$x < $column ? $column - $clearance : $column + $clearance}]
+  }
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [$grid getGridPatternX 0] origin - step
   set track [expr {round(($x - $origin) / double($step))}]
-  while {[dict exists $used_tracks $layer $track]} {
-    incr track
+  while {[dict exists $used_tracks $layer $track] ||
+         abs($origin + $track * $step - $column) < $clearance} {
+    incr track [expr {$x < $column ? -1 : 1}]
   }
   dict set used_tracks $layer $track 1
   return [expr {$origin + $track * $step}]

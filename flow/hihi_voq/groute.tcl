@@ -2,10 +2,21 @@ source flow/hihi_voq/setup.tcl
 
 read_stage place
 
-# the top routes on M2 to M7 over the partitions' abstracts
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-tee -variable messages [list global_route -allow_congestion -verbose \
+# the top routes on M2 to M7 over the partitions' abstracts. the global
+# router blocks its top layer over a block whose obstructions reach the layer
+# below, so it is given M8 with no capacity and M7 stays open over the
+# partitions
+set_routing_layers -signal M2-M8 -clock M2-M8
+set_global_routing_layer_adjustment M8 1.0
+
+# M7 carries only straight buses over the partitions and keeps its whole
+# capacity there, where the router already halves it for the fat M6 vias
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
+
+# the clock stays ideal until the tree is built, so its one net of some 600
+# sinks is left out
+tee -variable messages [list global_route -allow_congestion -verbose -skip_large_fanout_nets 500 \
   -congestion_report_file [stage_file groute_congestion.rpt]]
 regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages - overflow
 puts "global route overflow: $overflow"
@@ -30,19 +41,23 @@ proc report_area_congestion {name area} {
       lappend rows $j
     }
   }
-  set lines [list [format "%-8s %-6s %9s %9s %8s" $name layer capacity usage "use %"]]
+  set lines [list [format "%-8s %-6s %9s %9s %8s %9s" $name layer capacity usage "use %" overflow]]
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
     set capacity 0
     set usage 0
+    set overflow 0
     foreach i $columns {
       foreach j $rows {
-        set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
-        set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
+        set gcell_capacity [$grid getCapacity $layer $i $j]
+        set gcell_usage [$grid getUsage $layer $i $j]
+        set capacity [expr {$capacity + $gcell_capacity}]
+        set usage [expr {$usage + $gcell_usage}]
+        set overflow [expr {$overflow + max(0, $gcell_usage - $gcell_capacity)}]
       }
     }
-    lappend lines [format "%-8s %-6s %9.0f %9.0f %8.1f" $name [$layer getName] $capacity $usage \
-      [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}]]
+    lappend lines [format "%-8s %-6s %9.0f %9.0f %8.1f %9.0f" $name [$layer getName] $capacity $usage \
+      [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}] $overflow]
   }
   return $lines
 }

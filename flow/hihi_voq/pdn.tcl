@@ -42,10 +42,8 @@ puts [format "m8 straps: width %.3f pitch %.3f, VDD %.3f and VSS %.3f above the 
   $strap_width $strap_pitch $m8_offset(VDD) $m8_offset(VSS)]
 
 # m9 straps
-# one net's pitch is a fifth of the 138 um column pitch, VDD on every
-# partition's center line and VSS halfway between, so a mirrored copy meets
-# the same feed points
-set m9_pitch 27.6
+# a mirrored copy meets the same feed points, because the strap set is
+# symmetric about every partition's center line
 set m9_width 1.6
 lassign [box_of [partition 0]] x0 - x1
 set center [expr {($x0 + $x1) / 2.0 / $dbu}]

@@ -1,5 +1,4 @@
 source flow/hihi_voq/setup.tcl
-source flow/lib/place.tcl
 
 read_stage floorplan
 set_kit_dont_use
@@ -18,7 +17,30 @@ foreach group [[ord::get_db_block] getGroups] {
   odb::dbRegion_destroy $region
 }
 
-repair_placement
+# port buffers, then electrical and setup repair around legalization
+estimate_parasitics -placement
+buffer_ports
+
+# the line and fabric buses run straight between a port buffer and a
+# partition pin, over the other row where a repeater cannot stand. resizer
+# repeaters on them land in a channel, off the straight path, and the global
+# route then takes them round the partitions, so these nets keep no repeater
+foreach inst [partitions] {
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(line|fab)_} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch true
+    }
+  }
+}
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
 global_connect
 check_legal
 check_partitions

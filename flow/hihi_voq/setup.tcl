@@ -39,6 +39,10 @@ set partition_height 134
 set halo {111.5 298 166.5 348}
 set clock_x 278
 
+# one net's M9 strap pitch, a fifth of the 138 um column pitch, with VDD on
+# every partition's center line and VSS halfway between
+set m9_pitch 27.6
+
 proc partitions {} {
   instances_of voq_port
 }

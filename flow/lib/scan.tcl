@@ -99,7 +99,9 @@ proc order_scan_chains {flops chain_count avoid_last} {
     return $chains
 }
 
-# a scan output tied low in the netlist loses its tie cell when nothing else reads it
+# a scan output tied low in the netlist loses its tie cell, and any buffer between, once nothing
+# else reads them; a buffer left behind would keep the port's net name and drive it a second time
+# in a written netlist
 proc release_tie {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
@@ -112,8 +114,18 @@ proc release_tie {net} {
         lappend drivers [$iterm getInst]
     }
     foreach inst $drivers {
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
+        if {![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            release_tie $input
         }
     }
     if {[llength [$net getITerms]] == 0} {

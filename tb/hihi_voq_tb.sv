@@ -511,6 +511,27 @@ module hihi_voq_tb;
             tick(600);
             drain();
         end
+
+        // 254 cells stored, so each free list holds one buffer, and a header pops one of them around the edge at
+        // which the last cell's grant pushes its buffer onto the same list
+        for (int p = 0; p < PORTS; p++) begin
+            arbiter.hold[p] = 1;
+            for (int i = 0; i < BUFFERS - 3; i++)
+                sources[p].script.push_back((i + p) % (QUEUES - 1));
+            sources[p].script.push_back(QUEUES - 1);
+        end
+        while (model.ports[0].held < BUFFERS - 2 || model.ports[PORTS - 1].held < BUFFERS - 2)
+            tick();
+        tick(40);
+        base = cycle + 6;
+        for (int p = 0; p < PORTS; p++) begin
+            grant_at(p, QUEUES - 1, base);
+            cell_at(p, base + GRANT_LATENCY + p % 4 - 1, 5);
+        end
+        tick(40);
+        for (int p = 0; p < PORTS; p++)
+            arbiter.hold[p] = 0;
+        drain();
         check_registers(0);
     endtask
 

@@ -36,7 +36,7 @@ The measured figures come from `make ci` in a fresh clone at commit b5c3b3e, wit
 
 ## Status
 
-No whole sign-off run has been made yet. In CI at b5c3b3e both levels pass lock, design, every testbench run and mutants, and the early runs of their constraints.
+No whole sign-off run has been made yet. In CI at 822bdb3 both levels pass lock, design, every testbench run and mutants, and the early runs of their constraints.
 
 Every other check is open and listed with its reason in `signoff/pending`, because nothing has been routed. The pending list also records that the locked cell limits (44,000 and 30,000) are twice the requirements' estimates, so the size bar allows three times the estimate.
 
@@ -52,7 +52,7 @@ Every other check is open and listed with its reason in `signoff/pending`, becau
 | `synth-hihi_voq`, `early-hihi_voq` | the top's synthesis and `signoff run --early` on its netlist |
 | `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. At b5c3b3e all seven steps passed in 6.5 minutes.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. At 822bdb3 all seven steps passed in 10 minutes, most of it the top's mutant run beside the flow.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port`, then on `hihi_voq`, and the project's own checks. It takes hours and runs outside CI. `make model` runs the Murphi models, also outside CI.
 

@@ -472,19 +472,25 @@ module hihi_voq_tb;
     endtask
 
     // 255 cells stored, continuous arrivals and a last-cell grant in the slot of an arrival
+    // grants held and cells stored on every port, spread over the queues (0), in one queue (1) or staggered by
+    // port (2), the last cell alone in the last queue
+    task automatic store_cells(int cells, int spread);
+        for (int p = 0; p < PORTS; p++) begin
+            arbiter.hold[p] = 1;
+            for (int i = 0; i < cells - 1; i++)
+                sources[p].script.push_back(spread == 0 ? i % (QUEUES - 1) : spread == 1 ? 3 * p + 1 : (i + p) % (QUEUES - 1));
+            sources[p].script.push_back(QUEUES - 1);
+        end
+        while (model.ports[0].held < cells || model.ports[PORTS - 1].held < cells)
+            tick();
+        tick(40);
+    endtask
+
     task automatic run_full_buffer();
         int offsets [PORTS] = '{-4, -2, -1, 0, 1, 2, 3, 5};
         int base;
         for (int episode = 0; episode < 2; episode++) begin
-            for (int p = 0; p < PORTS; p++) begin
-                arbiter.hold[p] = 1;
-                for (int i = 0; i < BUFFERS - 2; i++)
-                    sources[p].script.push_back(episode == 0 ? i % (QUEUES - 1) : 3 * p + 1);
-                sources[p].script.push_back(QUEUES - 1);
-            end
-            while (model.ports[0].held < BUFFERS - 1 || model.ports[PORTS - 1].held < BUFFERS - 1)
-                tick();
-            tick(40);
+            store_cells(BUFFERS - 1, episode);
 
             base = cycle + 6;
             for (int p = 0; p < PORTS; p++)
@@ -514,15 +520,7 @@ module hihi_voq_tb;
 
         // 254 cells stored, so each free list holds one buffer, and a header pops one of them around the edge at
         // which the last cell's grant pushes its buffer onto the same list
-        for (int p = 0; p < PORTS; p++) begin
-            arbiter.hold[p] = 1;
-            for (int i = 0; i < BUFFERS - 3; i++)
-                sources[p].script.push_back((i + p) % (QUEUES - 1));
-            sources[p].script.push_back(QUEUES - 1);
-        end
-        while (model.ports[0].held < BUFFERS - 2 || model.ports[PORTS - 1].held < BUFFERS - 2)
-            tick();
-        tick(40);
+        store_cells(BUFFERS - 2, 2);
         base = cycle + 6;
         for (int p = 0; p < PORTS; p++) begin
             grant_at(p, QUEUES - 1, base);

@@ -625,8 +625,8 @@ module hihi_voq_tb;
         traffic(50, 4);
         tick(700);
 
-        // grants at the release, just before the port logic leaves reset and at that edge; the last port gets
-        // a resync entry at every edge of reset instead, and words with a bad CRC come in between
+        // grants at the release, just before the port logic leaves reset and at that edge, with the last port
+        // taking a resync entry at every edge of reset instead and words with a bad CRC in between
         release_edge = cycle + 11;
         faults_in_reset(release_edge - 9, release_edge, PORTS - 1, 0);
         for (int p = 0; p < PORTS; p++) begin
@@ -696,8 +696,8 @@ module hihi_voq_tb;
         check_registers(0);
     endtask
 
-    // every queue of every port holds LONG_QUEUE cells at some point, read there and drained while the next fills;
-    // port p fills queue (round + p) so that no two ports meet at a destination
+    // every queue of every port holds LONG_QUEUE cells at some point, read there and drained while the next
+    // fills, and port p fills queue (round + p), so no two ports meet at a destination
     task automatic run_long_queues();
         voq_ahb_op op;
         bit busy;

@@ -180,7 +180,7 @@ package voq_top_model_pkg;
             end
         endfunction
 
-        // grant word sampled at edge k; its events reach the top's registers at k + 2 unless either edge is in reset
+        // grant word sampled at edge k, whose events reach the top's registers at k + 2 unless k + 1 or k + 2 is a reset edge
         function void grant_word(int edge_now, logic [63:0] word);
             bit resync;
             if (!word_good(word)) begin

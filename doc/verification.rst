@@ -1,0 +1,362 @@
+Hihi-VOQ top-level verification
+===============================
+
+The top-level testbench ``hihi_voq_tb.sv`` drives the eight line ports, the grant
+word and the AHB-Lite port of ``hihi_voq`` and compares every output with a
+reference model at every rising edge of ``clk``. It was written from the
+Hihi-VOQ interface specification by an engineer other than the RTL's author,
+and it reaches into the design only through its pins. Where the interface
+specification leaves an edge open, the bench takes it from the Hihi-VOQ
+request protocol specification, the cell buffer and pointer pipeline
+specification and the Hihi-VOQ top-level units specification, as listed under
+`Counting edges`_.
+
+``make bench`` builds the bench with Verilator and runs each entry of the
+bench's ``plusargs`` in ``design.json``. A run passes when its last line is
+``BENCH PASS``. ``make xcheck`` runs the four-state simulation in Icarus.
+
+Structure
+---------
+
+The bench steps once between two rising edges. In the step for edge k it reads
+the outputs as they are sampled at k, updates the models, and sets the inputs
+that edge k will sample.
+
+========================= ======================== ==========================================================
+part                      file                     function
+========================= ======================== ==========================================================
+constants and helpers     ``voq_bench_pkg.sv``     cycle counts, CRC-8, the bench's own random numbers, cell
+                                                   payloads, and the register history ``voq_trace``
+port model                ``voq_port_model.sv``    one per port: reset timeline at the partition pins,
+                                                   ``line_ready``, held cells, queues, requests, grant
+                                                   acceptance, fabric scoreboard, counters and queue lengths
+top model                 ``voq_top_model.sv``     chip and soft resets, test mode, top registers, interrupt,
+                                                   AHB-Lite address decode and port window state
+arbiter model             ``voq_arbiter.sv``       the remote crossbar arbiter and its faults
+line sources              ``voq_line_source.sv``   one per port: random, scripted and timed traffic
+AHB-Lite master           ``voq_ahb_master.sv``    transfers, wait states, responses and read data
+top                       ``hihi_voq_tb.sv``       the step, the shared sequences and the runs
+========================= ======================== ==========================================================
+
+The files are in ``tb/``.
+
+Arbiter model
+~~~~~~~~~~~~~
+
+The arbiter keeps the requests of every port and queue in arrival order. A
+request sampled on ``req_word`` at edge k can be granted in the grant word of
+edge k + 16 or later, which is the round trip of 16 cycles. Each word grants a
+port at most once, never grants one port in two consecutive words, and grants
+one destination at most once in a slot of two edges across all ports, so the
+ports contend as in a crossbar. Ports and queues are served round robin. A
+clear entry drops every request of its port. A request word that the arbiter
+loses is answered with a resync entry to every port 16 words later, and the
+arbiter keeps its old requests until it takes the port's next clear, so its
+grants fall into the port's ignore window.
+
+The runs can corrupt the CRC of chosen grant words, send resync entries, lose
+chosen request words or the next clear of a port, grant one port in two
+consecutive words, send grants without requests, hold a port or a single queue,
+and fill every empty entry with a grant for a queue that does not exist.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+Each port model follows the partition's reset timeline from its ``rst_n`` pin,
+which the top model derives from the die's ``rst_n``, ``test_mode`` and
+``PORT_SOFT_RESET``. It computes ``line_ready`` after every edge from the
+reset state, the free list build, the enable, the held cells and an expected
+second beat. Cells carry a unique tag in both beats, so every fabric beat is
+matched to its cell and compared bit for bit, header included. The model keeps
+each queue in join order, counts the cells not yet requested and the requests
+outstanding, and decides every grant entry with the acceptance rules of the
+interface specification.
+
+Registers are kept as histories. Every change is stamped with the edge at which
+the design makes it, and a clear or a reset starts the history again from its
+edge. A read is compared with the value after the edge that the interface
+specification gives, so registers can be read at any time under traffic.
+
+Line sources
+~~~~~~~~~~~~
+
+A line source offers random cells at a chosen load to a range of queues, with
+a share of multicast cells whose leaves are one queue, several queues or all of
+them. It can also offer bad headers of five kinds (queue ``NUM_QUEUES``, a
+queue above it, code 63, an empty leaf mask, a leaf above ``NUM_QUEUES``),
+stray beats, a random ``line_sop`` on second beats and a pause between the
+beats of a cell. A script gives a list of unicast queues, and single cells can
+be placed at an exact edge.
+
+AHB-Lite master
+~~~~~~~~~~~~~~~
+
+The master is the only one on the bus, so ``ahb_hready`` is the slave's
+``ahb_hreadyout``, except where a run lowers it on purpose. It issues NONSEQ
+transfers of any size and address, and IDLE, BUSY, unselected and not-ready
+transfers. In every cycle of a data phase it checks ``ahb_hreadyout`` and
+``ahb_hresp``, and in the last cycle the read data. A transfer can be placed at
+an exact address phase, and a run can state the response or value it expects,
+so the bench fails if a run does not test what it means to.
+
+Checks
+------
+
+These rules are checked at every edge of every run.
+
+================================= ==========================================================================
+pins                              rule
+================================= ==========================================================================
+``line_ready``                    exactly the value of the interface specification after every edge,
+                                  through resets, free list builds and ``PORT_ENABLE`` writes
+``fab_*``                         first beat at t + 8 and second at t + 9 for a grant sampled at t, both
+                                  beats equal to the cell taken, ``fab_valid`` 0 between cells, queue order
+                                  for cells that joined more than three edges apart, one beat per leaf
+``req_word``                      CRC from eight edges after a chip reset, ``req_queue`` 0 when not valid,
+                                  the clear at the exact edge after a resync or reset, no request in the
+                                  window, a request only for a queue that has a cell joined at least five
+                                  edges before and fewer than ``REQ_DEPTH`` requests outstanding, one queue
+                                  never at two consecutive edges
+``req_word``, idle port           a cell that joins at edge j on a port with no other cell to request, out
+                                  of reset and at least four edges after its last clear, and outside the
+                                  window, is requested on ``req_word`` after edge j + 4 exactly
+``req_word``, round robin         a queue that can be requested is never passed over by more than
+                                  ``NUM_QUEUES`` + 3 requests, and a port with a cell to request is never
+                                  silent for 12 edges
+AHB-Lite                          wait states, ``ahb_hresp`` in both ERROR cycles, OKAY on IDLE and BUSY,
+                                  held transfers at the last reset edge, ERROR for windows in reset
+register reads                    top registers as they stand after A, port registers after A + 2, for an
+                                  address phase at A
+``ahb_irq``                       1 after edge n exactly when ``IRQ_STATUS & IRQ_ENABLE`` was nonzero after
+                                  n - 1, 0 while the top is in reset
+================================= ==========================================================================
+
+The bench counts the timed requests of idle ports and prints the total. The
+runs time between 120 and 13,183 of them each.
+
+Counting edges
+~~~~~~~~~~~~~~
+
+A counter or length changes at these edges, for a header taken at h, a beat
+taken at n, a grant entry sampled on ``gnt_word`` at t and a join at j. The
+edges marked "partition" come from the request protocol and cell buffer
+specifications, the others from the interface and top-level units
+specifications.
+
+=================== ============================================ =================== ======================
+register            event                                        edge of the change  source
+=================== ============================================ =================== ======================
+``CELLS_IN``        good header                                  h + 1               partition
+``CELLS_OUT``       first beat sampled                           t + 8               interface
+``BEATS_DROPPED``   beat without ``line_sop`` dropped            n + 1               partition
+``HEADERS_DROPPED`` bad header                                   h + 1               partition
+``GRANTS_IGNORED``  grant entry not accepted                     t + 3               partition
+``RESYNCS``         resync entry or dropped word                 t + 3               partition
+``QUEUE_LENGTH``    join, accepted grant                         j, t + 3            interface, partition
+``STATUS``          header, last leaf's second beat sampled      h, at that edge     interface
+``STATUS`` bit 16   free list built                              r + 134             partition
+``GNT_CRC_ERRORS``  grant word with a bad CRC                    t + 2               top level
+``IRQ_STATUS``      bad CRC, or a resync entry in a good word    t + 2               top level
+=================== ============================================ =================== ======================
+
+A top event is lost when edge t + 1 or t + 2 is a reset edge of the top's
+registers. In test mode ``rst_n`` reaches the top's registers without the two
+synchronizer stages, so the bench moves every count of the chip reset tables
+two edges earlier (``line_ready`` low after R0 + 1, first port window OKAY at
+R + 5).
+
+Runs
+----
+
+The runs below are those of ``design.json``, in its order. Cycles are the
+edges that each run takes, the chip reset and free list build at the start
+included. The findings are those of the Hihi-VOQ design review, and the model
+cases are the counterexamples of the Hihi-VOQ request protocol specification
+(protocol) and of the cell buffer and pointer pipeline specification
+(pipeline).
+
+============================ ================================================ ===================== =======
+run                          covers                                           findings and cases    cycles
+============================ ================================================ ===================== =======
+``test=workload``            mixed traffic, then one backlogged queue per     throughput            4,606
+                             port at full line load for 1,000 slots
+``test=multicast``           multicast of one leaf, several and all leaves,   S2                    6,050
+                             registers read under traffic
+``test=full_buffer``         255 cells stored, an arrival in the slot of a    R1                    12,542
+                             last-cell grant at eight offsets, drained under
+                             line traffic, then 254 cells stored and a
+                             header popping a free list of one buffer
+                             around the edge of a push onto it
+``test=resync``              resync entries in and out of the window,         S3, R13, protocol     2,596
+                             dropped words (two in a row), lost request       1, 2, 4, 5, 6
+                             words, lost clears (one answered at the last
+                             edge of a 20-edge window), grants in two
+                             consecutive words, grants without requests and
+                             for queues 30 to 62
+``test=chip_reset``          chip reset in traffic with grants at the         R4, S4, S5, R10,      3,845
+                             release and at the first edge out of reset,      protocol 3
+                             resync entries and bad CRCs at every edge of
+                             reset, AHB-Lite in and just after reset, then a
+                             chip reset in test mode
+``test=soft_reset``          soft resets inside and between cells, a          R3, R4, R12, S4,      3,954
+                             two-cycle pulse, soft reset and                  protocol 3
+                             ``RESYNC_CYCLES`` back to back, every port in
+                             and out of reset at the first access, and a
+                             soft reset with ``RESYNC_CYCLES`` at 0
+``test=registers``           reset values, unlisted offsets, ERROR cases,     R2, R13               74,853
+                             transfers not taken, every writable bit both
+                             ways, ``PORT_ENABLE`` in traffic, an event at
+                             the edge of every clearing write, registers
+                             read under traffic, ``BEATS_DROPPED`` and
+                             ``GRANTS_IGNORED`` of every port through their
+                             wrap
+``test=bad_headers``         every kind of bad header, stray beats, random    R5                    3,698
+                             ``line_sop`` on second beats, stray grants, a
+                             soft reset between two beats
+``test=pipeline``            arrivals from an empty buffer with grants two    R11, pipeline 1 to 6  4,788
+                             to four edges apart, second beat and relink
+                             swept from p - 3 to p + 5, a 30-cycle pause
+                             between beats, a full buffer drained
+``test=long_queues``         200 cells in each of the 30 queues of every                            16,596
+                             port, ``QUEUE_LENGTH`` read at the peak, each
+                             queue drained while the next one fills
+``test=random +seed=1``      everything at once: mixed traffic, faults on     all of the above      5,501
+                             both words, soft resets, enables, registers
+                             read under traffic
+``test=random +seed=2``      the same with another seed                       all of the above      5,189
+============================ ================================================ ===================== =======
+
+Protocol case 2 (a stale grant at the window's last edge) has no directed
+test. The arbiter keeps granting its old requests after every resync, so such
+grants reach every window, and the exact window edges are checked on the
+request side. The twelve runs together take about 8 s of wall time, most of it
+the 65,536 edges of the counter wrap.
+
+Figures
+-------
+
+================================ ======================== ===================================================
+figure                           printed by               meaning
+================================ ======================== ===================================================
+``grant_latency_cycles``         every run                largest edge count from a grant sampled on
+                                                          ``gnt_word`` to its first beat sampled on
+                                                          ``fab_data``, over every port
+``grant_latency_spread_cycles``  every run                largest minus smallest of those counts
+``line_fill_pct``                ``test=workload``        cells taken in the 1,000-slot window, in percent
+                                                          of the slots, on the least loaded port
+``lane_fill_pct``                ``test=workload``        cells sent in the same window, in percent, on the
+                                                          least loaded port
+``window_start_ns``,             ``test=workload``        the window, for the power run's activity
+``window_end_ns``
+================================ ======================== ===================================================
+
+Every run gives a grant latency of 8 cycles with a spread of 0, and the
+workload gives a line fill and a lane fill of 100%.
+
+Four-state check
+----------------
+
+``tests/xcheck_tb.sv`` runs the RTL in Icarus with every register starting
+unknown. It holds the chip reset for 20 edges and then runs 420 edges, with a
+cell on every port whenever the line is ready, requests looped back as grants
+16 edges later and a register read every 16 edges. From edge 10 (R0 + 9) no
+bit of ``line_ready``, ``fab_valid``, ``fab_sop``, ``req_word``,
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq`` or ``scan_out`` may be unknown.
+It passes, with 1,912 fabric beats.
+
+Coverage and mutants
+--------------------
+
+These results come from ``signoff run signoff/hihi_voq.toml`` with the
+options shown. The mutant draws ran on the bench at commit cb3ac56, which
+differs from the final bench only by the 254-cell case of
+``test=full_buffer``. Coverage ran on the final bench.
+
+============================== ============================================== ===================================
+check                          result                                         options
+============================== ============================================== ===================================
+design and bench               pass, 12 runs, 8.0 s of simulation             ``--only design,bench,coverage``
+line coverage                  100% (477 of 477)                              ``--only design,bench,coverage``
+branch coverage                100% (190 of 190)                              ``--only design,bench,coverage``
+mutants, all modules           30 of 30 caught, 1 proved equivalent           ``--only mutants``
+mutants, control logic         20 of 20 caught, 2 proved equivalent           ``--only mutants``
+mutants, all modules           29 of 30 caught, 1 proved equivalent           ``--only mutants --seed 2``
+mutants, control logic         20 of 20 caught, 3 proved equivalent           ``--only mutants --seed 2``
+============================== ============================================== ===================================
+
+Before the 254-cell case, branch coverage was 189 of 190. The branch left out
+was the free list's pop of its last buffer at the edge of a push onto the same
+list, which needs 254 cells held, because only then do both lists hold one
+buffer and the pop and push lists agree.
+
+The previous bench left three survivors of the default draw. The bench of
+commit aaf0aba caught all 50 mutants of that draw and 46 of the second draw,
+whose survivors 5, 6, 8 and 20 are answered below. The bench of commit cb3ac56
+caught all of them but mutant 6.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each mutant that survived a draw of the earlier bench was answered with a test
+that applies to every port and queue, or shown not to be observable at the
+pins.
+
+===== ===================================================== ================================================
+draw  mutant                                                answer
+===== ===================================================== ================================================
+1, 3  clock of queue 23's request state on port 1           the request timing checks above: no request
+      inverted, so its requests leave one edge early        before five edges after the join, and the exact
+                                                            timing of an idle port
+1, 24 reset value of ``pending`` of queue 16 on port 5      soft reset of every port with ``RESYNC_CYCLES``
+      is 8 instead of 0                                     at 0 in ``test=soft_reset``, see below
+1, 26 bit 6 of ``length`` of queue 17 on port 4 stuck at 0  ``test=long_queues``
+2, 5  ``resync_seen`` of the grant deframer not reset       resync entries and bad CRCs at every edge of
+                                                            both chip resets, ``IRQ_STATUS`` read after
+2, 6  ``csr_rdata`` of port 3 not reset by the core reset   not observable, see below
+2, 8  bit 7 of ``RESYNC_CYCLES`` cannot be written          every writable top register written and read
+                                                            with 0x5A and 0xA5
+2, 20 the soft reset bit of port 0 left out of the          every port's window read at the first address
+      window's in-reset decode                              phase after the write that sets its bit
+===== ===================================================== ================================================
+
+The clear reloads ``pending`` from ``length`` at edge r + 6, before any request
+can leave, so mutant 24 looks hidden. It is not. The eligibility of every queue
+is registered at that same edge from the stale ``pending``, and with
+``RESYNC_CYCLES`` at 0 no window stops the pick of edge r + 7, so the port
+requests an empty queue. The request protocol specification allows a window of
+0, and a soft reset keeps the top's registers, so the bench can set it before
+the reset. With a window of one edge or more, the first pick uses eligibility
+registered from the reloaded ``pending``, and the mutant cannot be seen.
+
+Mutant 6 cannot be seen at the pins. Without the reset term ``csr_rdata`` still
+takes 0 at every edge at which no read is pending, and the register that marks
+a pending read is reset. The two differ only if a read is sampled by the partition
+at edge c and edge c + 1 is one of its core reset edges e + 6 to r + 5. A port
+read has its address phase at c - 2 and needs an OKAY window then. After a soft
+reset set at S the window answers ERROR from S + 2 and e is S + 3, so c is at
+most e. After a chip reset the window answers ERROR from the slave's reset at
+R0 + 2 to R + 6, so c is at most R0 + 3, which is e, or at least R + 9, which is
+r + 6. The top never sends a read that the core reset could meet.
+
+Misses
+------
+
+No check of the bench fails on the design at the commit of this document.
+
+What is not tested
+------------------
+
+- Scan. ``scan_en`` is held at 0 and the chains exist only after synthesis.
+  ``test_mode`` is set only for the chip reset described above, and no
+  AHB-Lite transfer is made while the top is in reset in test mode.
+- Sizes other than ``NUM_QUEUES`` = 30 and ``REQ_DEPTH`` = 16. The bench may
+  not override parameters.
+- The wrap of ``CELLS_IN``, ``CELLS_OUT``, ``HEADERS_DROPPED``, ``RESYNCS`` and
+  ``GNT_CRC_ERRORS``. Each needs at least 65,536 events at one per edge or
+  fewer, and two wraps already take most of the bench's time.
+- The round-robin order of requests beyond the bound above, and a window of
+  ``RESYNC_CYCLES`` shorter than the round trip while words are lost.
+- The netlists. The sign-off check ``gatesim`` needs a synthesized and a final
+  netlist and was not run for this document.
+- Everything that only an arbiter slower than 16 cycles, or a second bus
+  master, would show.

@@ -15,12 +15,17 @@ PORT_CORNERS := slow typical fast
 PORT_VIEWS := $(PORT_BUILD)/abstract/voq_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_BUILD)/abstract/voq_port_$(corner).lib)
 
 .PHONY: floorplan-voq_port place-voq_port groute-voq_port abstract-voq_port picture-voq_port
+.PHONY: cts-voq_port route-voq_port final-voq_port gds-voq_port
 .PHONY: floorplan-hihi_voq place-hihi_voq groute-hihi_voq flow-force
 
 floorplan-voq_port: $(PORT_BUILD)/floorplan.odb
 place-voq_port: $(PORT_BUILD)/place.odb
 groute-voq_port: $(PORT_BUILD)/groute.odb
 abstract-voq_port: $(PORT_VIEWS)
+cts-voq_port: $(PORT_BUILD)/cts.odb
+route-voq_port: $(PORT_BUILD)/route.odb
+final-voq_port: $(PORT_BUILD)/final.odb
+gds-voq_port: $(PORT_BUILD)/final.gds
 picture-voq_port: $(PORT_BUILD)/place.png
 
 floorplan-hihi_voq: $(TOP_BUILD)/floorplan.odb
@@ -37,7 +42,7 @@ endef
 
 # one session a stage, its log beside its database
 define run_stage
-	set -o pipefail; $(2) $(OPENROAD) $(1) 2>&1 | tee $(3)
+	set -o pipefail; $(2) $(if $(4),$(subst -threads 4,-threads $(4),$(OPENROAD)),$(OPENROAD)) $(1) 2>&1 | tee $(3)
 endef
 
 PORT_SETUP := flow/voq_port/setup.tcl $(FLOW_LIB) $(PORT_SDC) constraints/common.sdc
@@ -59,6 +64,42 @@ $(PORT_BUILD)/groute.md5: $(PORT_BUILD)/place.odb $(PORT_SETUP) flow/voq_port/gr
 
 $(PORT_BUILD)/groute.odb: $(PORT_BUILD)/groute.md5
 	$(call run_stage,flow/voq_port/groute.tcl,,$(PORT_BUILD)/groute.log)
+
+# clock tree, routing and fill, each stage from the database of the one before
+PORT_TIMING := $(PORT_SETUP) flow/voq_port/corners.tcl
+
+$(PORT_BUILD)/cts.md5: $(PORT_BUILD)/place.odb $(PORT_TIMING) flow/voq_port/session.tcl flow/voq_port/cts.tcl flow/voq_port/clock.tcl flow-force
+	$(content_stamp)
+
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/cts.md5
+	$(call run_stage,flow/voq_port/cts.tcl,,$(PORT_BUILD)/cts.log)
+
+$(PORT_BUILD)/route.md5: $(PORT_BUILD)/cts.odb $(PORT_TIMING) flow/voq_port/session.tcl flow/voq_port/route.tcl flow-force
+	$(content_stamp)
+
+# eight threads for the router, a fixed count so that a route repeats exactly
+$(PORT_BUILD)/route.odb: $(PORT_BUILD)/route.md5
+	$(call run_stage,flow/voq_port/route.tcl,,$(PORT_BUILD)/route.log,8)
+
+$(PORT_BUILD)/final.md5: $(PORT_BUILD)/route.odb $(PORT_TIMING) flow/voq_port/session.tcl flow/voq_port/final.tcl flow-force
+	$(content_stamp)
+
+$(PORT_BUILD)/final.odb $(PORT_BUILD)/final.def &: $(PORT_BUILD)/final.md5
+	$(call run_stage,flow/voq_port/final.tcl,,$(PORT_BUILD)/final.log)
+
+# the stream reads its LEFs from a copy of the platform's technology file with absolute paths, since
+# the copy's relative ones count from the DEF's folder. the macros have no layout and stay empty.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(PORT_BUILD)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=voq_port -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd out_file=$@.tmp \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/gds.log
+	mv $@.tmp $@
 
 $(PORT_BUILD)/place.png: $(PORT_BUILD)/place.def flow/lib/picture.py
 	$(PYTHON_EXE) flow/lib/picture.py $< $@

@@ -1,0 +1,48 @@
+source flow/voq_port/session.tcl
+source flow/voq_port/clock.tcl
+
+read_db $build_dir/place.odb
+read_corners {slow fast}
+source flow/lib/rc.tcl
+read_constraints $sdc
+set_kit_dont_use
+set_routing_layers -signal M2-M6 -clock M2-M6
+estimate_parasitics -placement
+
+# sram clock pins off the tree
+# the tree builder would give the macros a tree of their own, so their pins are taken off here and
+# fed from an early tap once the register tree stands
+set sram_pins [sram_clock_pins clk]
+foreach pin $sram_pins {
+    $pin disconnect
+}
+
+# register tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -dont_use_dummy_load
+detailed_placement
+
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+
+# early sram clock
+# each macro gets a buffer of its own on the tree net whose arrival, with that buffer, comes nearest
+# to 60 ps ahead of the mean register arrival at the slow corner. the macros need 50 ps of hold on
+# every input, and the early clock comes out of their input setup paths.
+hang_srams_early $sram_pins 60
+report_sram_clock cts_tap $sram_pins
+
+# post-tree repair
+repair_corners
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+check_legal
+check_constraints
+report_clock_skew -setup
+report_clock_skew -hold
+report_sram_clock cts $sram_pins
+report_corners cts
+report_stage cts
+save_stage cts

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is
+the worst setup slack at the slow corner (SS) in ns; hold is the worst hold
+slack. Timing before a clock tree has an ideal clock; figures that rest on the
+typical-only SRAM views are estimates. A record of each run stands beside this
+table under the run's name.
+
+=================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================
+run                                 commit   level    stage        WNS      TNS       hold     overflow  DRC     area (um2, cells/core)
+=================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================
+Queue count at synthesis            a341665  voq_port synthesis    n/a      n/a       n/a      n/a       n/a     3,130 cells at 30 queues
+Partition placement at 30 queues    17ce445  voq_port placement    +0.089   0         not run  n/a       n/a     3,493 / 16,841 (57.4%)
+Partition placement at 30 queues    17ce445  voq_port global route +0.068   0         not run  0         n/a     3,493 / 16,841 (57.4%)
+=================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

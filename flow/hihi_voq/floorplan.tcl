@@ -6,6 +6,7 @@ link_design $design
 source flow/lib/rc.tcl
 read_constraints $sdc
 check_constraints
+swap_scan_flops scan_en
 
 # die and core
 # the core is notched under the keep-out, so no row reaches into its halo

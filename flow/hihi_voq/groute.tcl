@@ -2,10 +2,9 @@ source flow/hihi_voq/setup.tcl
 
 read_stage place
 
-# the top routes on M2 to M7 over the partitions' abstracts. the global
-# router blocks its top layer over a block whose obstructions reach the layer
-# below, so it is given M8 with no capacity and M7 stays open over the
-# partitions
+# the top routes on M2 to M7 over the partitions' abstracts. with M7 as its
+# top layer the global router counts every M7 track over a partition as used,
+# so it is given M8 with no capacity and M7 stays open over the partitions
 set_routing_layers -signal M2-M8 -clock M2-M8
 set_global_routing_layer_adjustment M8 1.0
 

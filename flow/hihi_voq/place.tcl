@@ -17,6 +17,10 @@ foreach group [[ord::get_db_block] getGroups] {
   odb::dbRegion_destroy $region
 }
 
+# the top's own two chains, stitched by location. the reset synchronizer's
+# first stage never ends a chain
+stitch_scan_chains scan_in scan_out 2 450 {u_reset_sync.first_stage*}
+
 # port buffers, then electrical and setup repair around legalization
 estimate_parasitics -placement
 buffer_ports

@@ -6,6 +6,7 @@ set sdc constraints/$design/func.sdc
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
 suppress_message STA 1212
 file mkdir $build_dir
 

@@ -204,43 +204,44 @@ Global route
 
 The top was placed and globally routed over the partition's abstract, which
 was written from the partition's placed (not routed) database. The router was
-given M2 to M7 for signals, with 25% of M2 to M6 held back and none of M7. It
-blocks its top layer over a block whose obstructions reach the layer below, so
-it was also given M8 with no capacity, and M7 stayed open over the
-partitions. Above the partitions it halves the M7 capacity for the fat M6
+given M2 to M7 for signals, with 25% of M2 to M6 held back and none of M7.
+With M7 as its top layer, the router counted every M7 track over the
+partitions as used, so it was also given M8 with no capacity, which leaves M7
+open over the partitions. Above the partitions it halves the M7 capacity for the fat M6
 vias by its own rule. The ideal clock net (about 600 sinks) was left out.
 
-The route finished with no overflow after 13 min 50 s. Capacity and use below
+The route finished with no overflow after 18 min 15 s. Capacity and use below
 are the router's own, summed over the gcells of each area, and use counts the
 tracks that power, obstructions and wires take.
 
 ===== ========================== ========================== =====================
 layer row channel capacity       row channel use            band use
 ===== ========================== ========================== =====================
-M2    284,408                    51.7%                      89.3% (of 28,128)
-M3    308,440                    29.8%                      44.0% (of 30,400)
-M4    231,812                    53.4%                      82.0% (of 22,848)
-M5    231,568                    37.7%                      30.9% (of 22,800)
-M6    173,372                    54.8%                      50.2% (of 17,088)
-M7    173,500                    8.4%                       0.7% (of 17,100)
+M2    284,408                    53.2%                      88.7% (of 28,128)
+M3    308,440                    30.1%                      38.1% (of 30,400)
+M4    231,812                    54.5%                      80.4% (of 22,848)
+M5    231,568                    37.8%                      28.9% (of 22,800)
+M6    173,372                    55.1%                      54.1% (of 17,088)
+M7    173,500                    8.1%                       0.6% (of 17,100)
 ===== ========================== ========================== =====================
 
-In the row channel M7 carries 8.4%: the buses cross it straight, and the
+In the row channel M7 carries 8.1%: the buses cross it straight, and the
 jog that design review finding R6 feared does not occur. The horizontal use
 of about half comes from repeaters in the channel and from west to east nets
 that the router moves out of the band.
 
-The band confirms design review finding R9 in part. Its M2 and M4 are 82% to
+The band confirms design review finding R9 in part. Its M2 and M4 are 80% to
 89% used, and the router takes some west to east nets round through the
-column channels and the row channel instead: the net from the AHB read data
-path's last gate, which placement put at the band's east end, to the
-``ahb_hrdata[14]`` register is 615 um long for a span of 96 um. Worst setup
-slack at the slow corner, with ideal clocks, was 0.001 ns after placement and
--1.617 ns (total -5.675 ns) with global-route parasitics, where the ten worst
-endpoints are all ``ahb_hrdata`` registers. Relieving the band needs fewer
-wires through it (the register bus to ports 0 and 1 and the 72 configuration
-wires from the top's registers to the hub are the largest groups), and this is
-open.
+column channels and the row channel instead. The worst are register bus nets
+between repeaters in the column channel beside the keep-out and the hub's
+gates east of the band: spans of 88 to 107 um are routed 450 to 500 um long.
+Worst setup slack at the slow corner, with ideal clocks, was 0.009 ns after
+placement and -0.656 ns (total -5.453 ns) with global-route parasitics. The
+worst endpoint is ``csr_resync_cycles`` of port 6, and the next nine are
+``ahb_hrdata`` registers, whose read data comes back through the band.
+Relieving the band needs fewer wires through it (the register bus to ports 0
+and 1 and the 72 configuration wires from the top's registers to the hub are
+the largest groups), and this is open.
 
 What was run and what was not
 -----------------------------

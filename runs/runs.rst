@@ -13,4 +13,6 @@ run                                 commit   level    stage        WNS      TNS 
 Queue count at synthesis            a341665  voq_port synthesis    n/a      n/a       n/a      n/a       n/a     3,130 cells at 30 queues
 Partition placement at 30 queues    17ce445  voq_port placement    +0.089   0         not run  n/a       n/a     3,493 / 16,841 (57.4%)
 Partition placement at 30 queues    17ce445  voq_port global route +0.068   0         not run  0         n/a     3,493 / 16,841 (57.4%)
+Top placement over the abstracts    2875bb4  hihi_voq placement    +0.009   0         not run  n/a       n/a     1,280 / 191,402 (73.5%)
+Top placement over the abstracts    2875bb4  hihi_voq global route -0.656   -5.453    not run  0         n/a     1,280 / 191,402 (73.5%)
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

@@ -1,5 +1,5 @@
 comma := ,
-CI_CHECKS := lock$(comma)design$(comma)bench$(comma)mutants
+CI_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 CI_STEP_SECONDS ?= 3600
 SIGNOFF_STEP_SECONDS ?= 36000
 
@@ -70,7 +70,7 @@ define run_steps
 endef
 
 CI_BESIDE := ci-signoff-hihi_voq ci-signoff-voq_port
-CI_STEPS := place-voq_port early-voq_port synth-hihi_voq early-hihi_voq check-floorplan
+CI_STEPS := place-voq_port early-voq_port scan-shift-voq_port synth-hihi_voq early-hihi_voq check-floorplan xcheck
 
 ci:
 	$(call run_steps,$(CI_BESIDE),$(CI_STEPS),$(CI_STEP_SECONDS))

@@ -167,7 +167,7 @@ Row channel
 ~~~~~~~~~~~
 
 The row channel is 12 um high. Along it, M2 has 333 tracks, M4 250 and M6 187,
-770 in all. The plan puts no bus along the channel: in every column the even
+770 in all. No bus runs along the channel: in every column the even
 port's 383 north-edge wires rise through it and the odd port's 259 line wires
 come down through it, each within its own pin range, on the vertical layers.
 Without the mirrored north row the odd line bus would have had to move sideways
@@ -179,7 +179,7 @@ Band under the keep-out
 
 The band is 12 um high and 55 um wide. Along it, M2 has 333 tracks less 44
 taken by the rails of its rows, M4 250 and M6 187, 726 in all. The wires
-that the plan puts through it are:
+that run through it are:
 
 =============================================================== =====
 traffic                                                         wires
@@ -196,8 +196,8 @@ total                                                           329
 =============================================================== =====
 
 329 wires against 726 tracks is 45%, where design review finding R9 found
-about 480 wires against about 205 tracks in the band of 6 um that the plan
-had before.
+about 480 wires against about 205 tracks in the band of 6 um that the
+architecture had before.
 
 Global route
 ------------

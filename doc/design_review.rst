@@ -1,11 +1,11 @@
 Hihi-VOQ design review
 ======================
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and read only the requirements and the plan.
-A second review of the plan added five cases, and the plan as changed by both
-was reviewed again, by a reviewer who read only the requirements and the
-specification documents. Each finding below was worked as a concrete case, and
+The architecture was reviewed against the requirements before design work,
+by reviewers who had no part in it and read only the requirements and the
+architecture. A second review of the architecture added five cases, and the
+architecture as changed by both was reviewed again, by a reviewer who read
+only the requirements and the specification documents. Each finding below was worked as a concrete case, and
 each row names the test or run that covers it. A bench run is named by its
 plusargs (``test=NAME``) in the top-level testbench.
 

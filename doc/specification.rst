@@ -315,9 +315,9 @@ buffers, against the 191,000 placed cells of the requirements.
 Changes after review
 --------------------
 
-The plan was reviewed before design work, and the results are kept in the
-design review. These changes came from it and from a second review of the
-plan, and are part of this specification:
+The architecture was reviewed before design work, and the results are kept
+in the design review. These changes came from it and from a second review of
+the architecture, and are part of this specification:
 
 - A buffer is in flight from its dequeue until its bank 1 read has been issued,
   and free-list pushes and multicast relinks share one delay line.

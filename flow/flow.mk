@@ -74,7 +74,7 @@ $(PORT_BUILD)/cts.md5: $(PORT_BUILD)/place.odb $(PORT_TIMING) flow/voq_port/sess
 $(PORT_BUILD)/cts.odb: $(PORT_BUILD)/cts.md5
 	$(call run_stage,flow/voq_port/cts.tcl,,$(PORT_BUILD)/cts.log)
 
-$(PORT_BUILD)/route.md5: $(PORT_BUILD)/cts.odb $(PORT_TIMING) flow/voq_port/session.tcl flow/voq_port/route.tcl flow-force
+$(PORT_BUILD)/route.md5: $(PORT_BUILD)/cts.odb $(PORT_TIMING) flow/voq_port/session.tcl flow/voq_port/pdn.tcl flow/voq_port/route.tcl flow-force
 	$(content_stamp)
 
 # eight threads for the router, a fixed count so that a route repeats exactly

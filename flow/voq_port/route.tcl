@@ -1,0 +1,53 @@
+source flow/voq_port/session.tcl
+
+open_stage cts
+set_kit_dont_use
+
+# macro pins onto the M4 tracks
+# the floorplan leaves every macro signal pin half a track (24 nm) off the M4 grid (y = 0.012 + 0.048 k),
+# where the detailed router finds no access to some of them (DRT-0255). each macro moves up onto the
+# grid, which its 1.08 um halo absorbs, and the grid is drawn again so that the macro vias follow.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pitch [expr {round(0.048 * $dbu)}]
+set offset [expr {round(0.012 * $dbu)}]
+foreach inst [macro_instances] {
+    set pin [lindex [lmap iterm [$inst getITerms] {if {[$iterm getSigType] eq "SIGNAL"} {set iterm} else continue}] 0]
+    set box [$pin getBBox]
+    set shift [expr {($pitch - (([$box yMin] + [$box yMax]) / 2 - $offset) % $pitch) % $pitch}]
+    lassign [$inst getOrigin] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrigin $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    puts "macro [$inst getName] moved up [expr {$shift / double($dbu)}] um"
+}
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+source flow/voq_port/pdn.tcl
+check_macros
+check_supplies
+check_legal
+
+# signals and clock on M2 to M6, with the placer's derating
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -verbose -congestion_report_file [stage_file route_congestion.rpt]
+estimate_parasitics -global_routing
+report_corners route_global
+
+# repair with global-route parasitics, rerouting only what changed
+global_route -start_incremental
+repair_corners
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_file route_incremental_congestion.rpt]
+global_connect
+estimate_parasitics -global_routing
+report_corners route_repair
+
+# the kit has no antenna rules, so no diodes are inserted
+detailed_route -output_drc [stage_file route_drc.rpt] -verbose 1
+check_legal
+report_stage route
+save_stage route

@@ -97,9 +97,9 @@ KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(PORT_BUILD)/klayout.lyt
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=voq_port -rd in_def=$< -rd in_files="$(KIT_GDS)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd out_file=$@.tmp \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd out_file=$(@:.gds=.tmp.gds) \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/gds.log
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 $(PORT_BUILD)/place.png: $(PORT_BUILD)/place.def flow/lib/picture.py
 	$(PYTHON_EXE) flow/lib/picture.py $< $@

@@ -18,7 +18,10 @@ foreach pin $sram_pins {
 }
 
 # register tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -dont_use_dummy_load
+# leaf clusters stay within 20 um, because leaves of 18 flops over 30 um routed to 83 ps of clock slew
+# at the typical corner, over the limit of 60
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -dont_use_dummy_load \
+    -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16
 detailed_placement
 
 set ::clock_tree_built 1
@@ -33,6 +36,8 @@ hang_srams_early $sram_pins 60
 report_sram_clock cts_tap $sram_pins
 
 # post-tree repair
+# the placement's port buffers skip scan_en, which is held by case analysis, so it gets its own
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer
 repair_corners
 detailed_placement
 optimize_mirroring

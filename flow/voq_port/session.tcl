@@ -12,11 +12,16 @@ proc open_stage {previous} {
     read_constraints $::sdc
 }
 
-# setup first, then hold with scan_en free so that the shift paths get hold repair too
+# scan_en is free for electrical and hold repair, so its tree gets buffered and the shift paths get
+# hold repair. setup is repaired in the functional mode alone, since scan_en has 10 ns in shift.
+# the margins cover the sign-off extraction (6 ps of setup on rst_n paths) and the shift mode's
+# tighter output hold on scan_out (25 ps).
 proc repair_corners {} {
-    repair_design
-    repair_timing -setup -repair_tns 100
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 20
+    repair_design
+    read_constraints $::sdc
+    repair_timing -setup -setup_margin 15 -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 30
     read_constraints $::sdc
 }

@@ -123,6 +123,10 @@ pins                              rule
 ``req_word``, round robin         a queue that can be requested is never passed over by more than
                                   ``NUM_QUEUES`` + 3 requests, and a port with a cell to request is never
                                   silent for 12 edges
+``req_word``, search order        a request for queue b that follows a request for queue a, with no clear,
+                                  reset or stale request between, passes over no queue after a and before
+                                  b in the cyclic order that had a cell joined at least six edges earlier
+                                  and at most ``REQ_DEPTH`` - 3 requests outstanding
 AHB-Lite                          wait states, ``ahb_hresp`` in both ERROR cycles, OKAY on IDLE and BUSY,
                                   held transfers at the last reset edge, ERROR for windows in reset
 register reads                    top registers as they stand after A, port registers after A + 2, for an
@@ -130,6 +134,12 @@ register reads                    top registers as they stand after A, port regi
 ``ahb_irq``                       1 after edge n exactly when ``IRQ_STATUS & IRQ_ENABLE`` was nonzero after
                                   n - 1, 0 while the top is in reset
 ================================= ==========================================================================
+
+The search order comes from the request protocol specification, whose search
+starts after the queue last requested. The bench's counts of cells and requests
+run ahead of the registered eligibility by at most one join and two grants, so
+the rule leaves that margin and a queue is only required where the design must
+have registered it as eligible.
 
 The bench counts the timed requests of idle ports and prints the total. The
 runs time between 120 and 13,183 of them each.
@@ -203,13 +213,15 @@ run                          covers                                           fi
                              ``RESYNC_CYCLES`` back to back, every port in
                              and out of reset at the first access, and a
                              soft reset with ``RESYNC_CYCLES`` at 0
-``test=registers``           reset values, unlisted offsets, ERROR cases,     R2, R13               74,853
+``test=registers``           reset values, unlisted offsets, ERROR cases,     R2, R13               141,026
                              transfers not taken, every writable bit both
                              ways, ``PORT_ENABLE`` in traffic, an event at
                              the edge of every clearing write, registers
                              read under traffic, ``BEATS_DROPPED`` and
                              ``GRANTS_IGNORED`` of every port through their
-                             wrap
+                             wrap, then ``HEADERS_DROPPED`` of every port
+                             past 32,768, each read at several points on
+                             the way
 ``test=bad_headers``         every kind of bad header, stray beats, random    R5                    3,698
                              ``line_sop`` on second beats, stray grants, a
                              soft reset between two beats
@@ -229,8 +241,8 @@ run                          covers                                           fi
 Protocol case 2 (a stale grant at the window's last edge) has no directed
 test. The arbiter keeps granting its old requests after every resync, so such
 grants reach every window, and the exact window edges are checked on the
-request side. The twelve runs together take about 8 s of wall time, most of it
-the 65,536 edges of the counter wrap.
+request side. The twelve runs together take 7.8 s to 10.9 s of wall time, most
+of it the 131,000 edges of the counter runs.
 
 Figures
 -------
@@ -282,7 +294,14 @@ mutants, all modules           30 of 30 caught, 1 proved equivalent           ``
 mutants, control logic         20 of 20 caught, 2 proved equivalent           ``--only mutants``
 mutants, all modules           29 of 30 caught, 1 proved equivalent           ``--only mutants --seed 2``
 mutants, control logic         20 of 20 caught, 3 proved equivalent           ``--only mutants --seed 2``
+partition bench                pass, 12 runs, 8.6 s of simulation             ``--only bench,mutants``, partition
+mutants, partition, all        30 of 30 caught, 1 set aside                   ``--only bench,mutants``, partition
+mutants, partition, control    20 of 20 caught, 2 proved equivalent           ``--only bench,mutants``, partition
 ============================== ============================================== ===================================
+
+The rows marked partition come from ``signoff run signoff/voq_port.toml`` on
+the final bench. The mutant set aside changes only the test pin of a clock
+gate, which scan mode alone raises.
 
 Before the 254-cell case, branch coverage was 189 of 190. The branch left out
 was the free list's pop of its last buffer at the edge of a push onto the same
@@ -317,7 +336,38 @@ draw  mutant                                                answer
                                                             with 0x5A and 0xA5
 2, 20 the soft reset bit of port 0 left out of the          every port's window read at the first address
       window's in-reset decode                              phase after the write that sets its bit
+P, 17 bit 11 of the sum of ``HEADERS_DROPPED`` stuck at 0   ``HEADERS_DROPPED`` of every port run past
+                                                            32,768 in ``test=registers``, see below
+P, 18 bit 26 of ``priority_mask`` stuck at 1 out of         the search order check above
+      reset, so queue 26 stays in every search
 ===== ===================================================== ================================================
+
+Draw P is the partition's own, which its sign-off configuration draws over the
+partition's RTL and tests with this bench, the partition in place as ``u_port0``
+to ``u_port7``.
+
+A counter whose sum has bit k stuck at 0 never carries past that bit, so it
+holds the number of events modulo 2\ :sup:`k`. It reads wrong whenever the true
+count modulo 65,536 is 2\ :sup:`k` or more, so a single read between 32,768 and
+65,535 shows such a bit in any position. Mutant 17 sits in ``HEADERS_DROPPED``,
+which no earlier run read at 2,048 or more. After the wrap of ``BEATS_DROPPED``
+and ``GRANTS_IGNORED``, every port now gets a bad header at every other edge
+for 66,000 edges, and ``HEADERS_DROPPED`` is read at about 2,150, 20,000 and
+33,000 headers. ``BEATS_DROPPED`` and ``GRANTS_IGNORED`` are read at 2,100,
+40,000 and about 65,400 events and after their wrap. With the mutant,
+``test=registers`` fails at edge 78,885, where a port reads 0x67 for 0x867.
+
+Mutant 18 does not change the reset value, which is all ones, but holds bit 26
+of the mask on the path taken out of reset. A search after a request for queue
+27, 28 or 29 then finds queue 26 ahead of queues 0 to 25, so queues 26 and 27
+can take turns while the lower queues wait. The bound of ``NUM_QUEUES`` + 3
+requests did not see this in any run. The request protocol specification fixes
+the search to start after the queue last requested, so the order is observable
+in the specification's terms, and the search order check tests it at every
+request of every run. With the mutant, ``test=resync`` fails on port 1 at edge
+1,004, where queue 26 follows queue 28. The specification gives no queue to
+start from after a reset, and the check starts again after every reset and
+clear.
 
 The clear reloads ``pending`` from ``length`` at edge r + 6, before any request
 can leave, so mutant 24 looks hidden. It is not. The eligibility of every queue
@@ -352,10 +402,12 @@ What is not tested
 - Sizes other than ``NUM_QUEUES`` = 30 and ``REQ_DEPTH`` = 16. The bench may
   not override parameters.
 - The wrap of ``CELLS_IN``, ``CELLS_OUT``, ``HEADERS_DROPPED``, ``RESYNCS`` and
-  ``GNT_CRC_ERRORS``. Each needs at least 65,536 events at one per edge or
-  fewer, and two wraps already take most of the bench's time.
-- The round-robin order of requests beyond the bound above, and a window of
-  ``RESYNC_CYCLES`` shorter than the round trip while words are lost.
+  ``GNT_CRC_ERRORS``, and the upper bits of all of them but
+  ``HEADERS_DROPPED``, which are read only at the counts that the other runs
+  reach. A count past 32,768 needs up to 65,536 edges, and the three counters
+  that get one already take most of the bench's time.
+- The search order of the first request after a reset or a clear, and a window
+  of ``RESYNC_CYCLES`` shorter than the round trip while words are lost.
 - The netlists. The sign-off check ``gatesim`` needs a synthesized and a final
   netlist and was not run for this document.
 - Everything that only an arbiter slower than 16 cycles, or a second bus

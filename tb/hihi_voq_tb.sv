@@ -1044,45 +1044,74 @@ module hihi_voq_tb;
         tick(60);
     endtask
 
-    // BEATS_DROPPED and GRANTS_IGNORED of every port through their 16-bit wrap: a stray beat and an ignored
-    // grant at every edge
+    // a counter with a bit stuck at 0 keeps the events modulo that bit's weight, so every counter is read
+    // on the way up as well as past 32,768, where a read sees any such bit
+    task automatic read_counters(int word);
+        for (int p = 0; p < PORTS; p++)
+            void'(ahb_read(port_address(p, 4 * word), 0));
+    endtask
+
+    // run the line sources and the ignored grants to the given edges, reading the counters at each
+    task automatic count_through(int start, int word, const ref int marks [$]);
+        foreach (marks[i]) begin
+            if (cycle - start < marks[i])
+                tick(marks[i] - (cycle - start));
+            read_counters(word);
+            read_counters(COUNTER_GRANTS_IGNORED);
+        end
+        ahb_wait();
+    endtask
+
+    // BEATS_DROPPED and GRANTS_IGNORED of every port through their 16-bit wrap with a stray beat and an
+    // ignored grant at every edge, then HEADERS_DROPPED past 32,768 with a bad header every other edge
     task automatic counters_wrap();
         int start;
+        int marks [$];
         for (int p = 0; p < PORTS; p++) begin
             void'(ahb_write(port_address(p, 4 * COUNTER_BEATS_DROPPED), 32'h0));
+            void'(ahb_write(port_address(p, 4 * COUNTER_HEADERS_DROPPED), 32'h0));
             void'(ahb_write(port_address(p, 4 * COUNTER_GRANTS_IGNORED), 32'h0));
         end
         ahb_wait();
         start = cycle;
-        watchdog += COUNTER_SPAN;
+        watchdog += 3 * COUNTER_SPAN;
         for (int p = 0; p < PORTS; p++) begin
             sources[p].load_percent = 100;
             sources[p].stray_percent = 100;
         end
         arbiter.filler_queue = QUEUES + 2;
-        tick(COUNTER_SPAN - 120);
-        for (int round = 0; round < 2; round++) begin
-            for (int p = 0; p < PORTS; p++) begin
-                void'(ahb_read(port_address(p, 4 * COUNTER_BEATS_DROPPED), 0));
-                void'(ahb_read(port_address(p, 4 * COUNTER_GRANTS_IGNORED), 0));
-            end
-            ahb_wait();
-        end
-        tick(40);
-        for (int p = 0; p < PORTS; p++) begin
-            sources[p].load_percent = 0;
-            sources[p].stray_percent = 0;
-        end
-        arbiter.filler_queue = -1;
+        marks = '{2100, 40000, COUNTER_SPAN - 120, COUNTER_SPAN - 60};
+        count_through(start, COUNTER_BEATS_DROPPED, marks);
+        tick(100);
         for (int p = 0; p < PORTS; p++) begin
             if (model.ports[p].counters[COUNTER_BEATS_DROPPED].value_now() <= COUNTER_SPAN
                     || model.ports[p].counters[COUNTER_GRANTS_IGNORED].value_now() <= COUNTER_SPAN)
                 fail(p, "bench error: the counters did not pass their wrap");
-            void'(ahb_read(port_address(p, 4 * COUNTER_BEATS_DROPPED), 0));
-            void'(ahb_read(port_address(p, 4 * COUNTER_GRANTS_IGNORED), 0));
         end
+        read_counters(COUNTER_BEATS_DROPPED);
+        read_counters(COUNTER_GRANTS_IGNORED);
         ahb_wait();
         note($sformatf("counters wrapped after %0d edges", cycle - start));
+
+        start = cycle;
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].stray_percent = 0;
+            sources[p].bad_percent = 100;
+        end
+        marks = '{4300, 40000, COUNTER_SPAN + 400};
+        count_through(start, COUNTER_HEADERS_DROPPED, marks);
+        for (int p = 0; p < PORTS; p++) begin
+            sources[p].load_percent = 0;
+            sources[p].bad_percent = 0;
+        end
+        arbiter.filler_queue = -1;
+        tick(40);
+        for (int p = 0; p < PORTS; p++)
+            if (model.ports[p].counters[COUNTER_HEADERS_DROPPED].value_now() <= COUNTER_SPAN / 2)
+                fail(p, "bench error: HEADERS_DROPPED did not pass 32,768");
+        read_counters(COUNTER_HEADERS_DROPPED);
+        ahb_wait();
+        note($sformatf("HEADERS_DROPPED passed 32,768 after %0d edges", cycle - start));
         drain();
     endtask
 

@@ -54,6 +54,7 @@ package voq_port_model_pkg;
         voq_request_due requests_due [$];
         int last_request_edge;
         int last_request_queue;
+        int search_start;
 
         // grants and fabric
         voq_grant_entry grant_entries [$];
@@ -100,6 +101,7 @@ package voq_port_model_pkg;
             window_end = -1;
             last_request_edge = -10;
             last_request_queue = -1;
+            search_start = -1;
             for (int i = 0; i < COUNTER_WORDS; i++)
                 counters[i] = new();
             held_trace = new();
@@ -130,6 +132,7 @@ package voq_port_model_pkg;
             second_beat_due = 0;
             sending = null;
             idle_edges = 0;
+            search_start = -1;
             for (int i = 0; i < COUNTER_WORDS; i++)
                 counters[i].zero(edge_now + 1);
             held_trace.zero(edge_now + 1);
@@ -353,6 +356,7 @@ package voq_port_model_pkg;
                 unrequested[q] = length[q];
                 passed_over[q] = 0;
             end
+            search_start = -1;
             if (edge_now == clear_started + 1)
                 return;
             clear_started = edge_now;
@@ -421,6 +425,23 @@ package voq_port_model_pkg;
                     fail(port, $sformatf("queue %0d passed over by %0d requests while it could be requested", q,
                                          passed_over[q]));
             end
+        endfunction
+
+        // search order after the last request
+        // the bench's counts run up to two grants and one join ahead of the registered eligibility, so a queue
+        // is only required with that margin
+        function void search_order(int picked, int edge_now);
+            int queue;
+            if (search_start >= 0) begin
+                queue = (search_start + 1) % QUEUES;
+                while (queue != picked) begin
+                    if (unrequested[queue] > recent_joins(queue, edge_now - 1) && outstanding[queue] <= REQ_DEPTH - 3)
+                        fail(port, $sformatf("queue %0d requested after queue %0d, passing over queue %0d, which had cells to request",
+                                             picked, search_start, queue));
+                    queue = (queue + 1) % QUEUES;
+                end
+            end
+            search_start = picked;
         endfunction
 
         // cells of a queue that joined too late to be requested at this edge
@@ -535,8 +556,10 @@ package voq_port_model_pkg;
                 return;
             end
             idle_edges = 0;
-            if (edge_now <= stale_until)
+            if (edge_now <= stale_until) begin
+                search_start = -1;
                 return;
+            end
 
             if (phase == REQUESTS_RESET)
                 fail(port, $sformatf("request for queue %0d while the port is in reset", queue));
@@ -553,6 +576,7 @@ package voq_port_model_pkg;
                 fail(port, $sformatf("request for queue %0d ahead of its cell: every cell to request joined after edge %0d",
                                      queue, edge_now - REQUEST_AFTER_JOIN));
             else begin
+                search_order(queue, edge_now);
                 unrequested[queue]--;
                 outstanding[queue]++;
                 round_robin(queue);

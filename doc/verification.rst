@@ -300,7 +300,8 @@ mutants, partition, control    20 of 20 caught, 2 proved equivalent           ``
 ============================== ============================================== ===================================
 
 The rows marked partition come from ``signoff run signoff/voq_port.toml`` on
-the final bench. The mutant set aside changes only the test pin of a clock
+the final bench. The top's default draw, run again on the final bench, gives
+the same counts as the first two rows. The mutant set aside changes only the test pin of a clock
 gate, which scan mode alone raises.
 
 Before the 254-cell case, branch coverage was 189 of 190. The branch left out

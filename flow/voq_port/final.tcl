@@ -3,17 +3,21 @@ source flow/voq_port/session.tcl
 open_stage route
 
 # every row filled, taps kept
-# each threshold flavour has its own fill, since a gap takes the implant of the cells beside it
+# each threshold flavour has its own fill, since a gap takes the implant of the cells beside it.
+# plain fillers only, because decap cells placed after routing can break spacing to the wires.
 set fill_masters {}
 foreach flavour {R L SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${size}_ASAP7_75t_$flavour
-    }
+    lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fill_masters
 global_connect
 check_legal
 check_supplies
+
+# written ahead of extraction, which drops the router's patches
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+save_stage final
 
 # extracted parasitics with the kit's rules
 define_process_corner -ext_model_index 0 X
@@ -24,7 +28,3 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_corners final
 report_stage final
-
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-save_stage final

@@ -8,8 +8,8 @@ stage after placement loads the slow and fast libraries in one session, so
 repair sees setup and hold together. The SRAM views are typical only, so every
 slack figure that involves a macro is an estimate.
 
-Results
--------
+First run
+---------
 
 ============================== ============ ============ ============ ============
 figure                         placement    clock tree   global route detailed
@@ -24,9 +24,9 @@ fast setup WNS (ns)            not timed    +0.264       +0.260       +0.298
 fast hold WNS (ns)             -0.015 [1]_  +0.019       +0.005       -0.001
 register clock latency, slow   ideal        270 to 338   280 to 351   258 to 332
 register clock latency, fast   ideal        157 to 199   161 to 215   143 to 196
-global-route overflow          0            not routed   0            0
+global-route overflow          not run      not routed   0            0
 detailed-route violations      not routed   not routed   not routed   0
-stage time                     about 4 min  6.1 min      19 min       1.3 min
+stage time                     about 3 min  6.1 min      19 min       1.3 min
 ============================== ============ ============ ============ ============
 
 .. [1] With the clock ideal. The fast-corner hold figure was read in a separate
@@ -166,14 +166,89 @@ The causes, and the fixes put into the second run:
 The three missing M2 wires lie where KLayout's DEF reader joins a path whose
 end segment is shorter than its width (five such warnings in the stream log),
 and the IR drop follows the grid and the feed points, which the routing
-stages do not change. Neither has a fix yet.
+stages do not change. Neither was addressed before the second run.
 
-Open items
+Second run
 ----------
 
-The slow-corner setup after repair at global route (-0.022 ns) recovered to
-+0.015 ns after extraction, but the worst paths (``rst_n`` into the request
-FIFO of one queue, 14 cells deep) keep little margin. The SRAM leads at the
-fast corner are 33 to 46 ps. The macros are moved in the routing stage rather
-than placed on the grid in the floorplan. Shift-mode timing was not run in the
-flow itself; it rests on the sign-off run.
+The flow was run again from the same placement with those fixes
+(``make gds-voq_port``, 22 minutes in all). The repair of ``scan_en`` put 71
+buffers on its net, and hold repair at the clock tree stage could not reach
+the 30 ps margin everywhere (``RSZ-0064``, +15.5 ps left at the worst endpoint).
+
+============================== ============ ============ ============
+figure                         clock tree   global route detailed
+                                            and repair   route, fill
+============================== ============ ============ ============
+cells (taps and fill aside)    33,793       34,421       34,421
+utilization                    62.2%        62.4%        62.4%
+slow setup WNS (ns)            +0.017       +0.023       +0.026
+slow hold WNS (ns)             +0.051       +0.051       +0.034
+fast setup WNS (ns)            +0.264       +0.275       +0.302
+fast hold WNS (ns)             +0.015       +0.019       +0.012
+register clock latency, slow   298 to 384   302 to 422   292 to 397
+register clock latency, fast   172 to 236   175 to 271   166 to 242
+global-route overflow          not routed   0            0
+detailed-route violations      not routed   not routed   0
+stage time                     8 min        12 min       1.5 min
+============================== ============ ============ ============
+
+Detailed routing converged in five iterations (8,262, 927, 503, 26 and 0
+violations) in 7.5 minutes. The SRAM clock pins lead the mean register
+arrival by 51 to 63 ps at the slow corner and 30 to 41 ps at the fast corner
+after the tree stage.
+
+Second sign-off run
+-------------------
+
+The same command on the second run's database and GDS took 9 minutes and
+ended::
+
+    SIGNOFF FAIL voq_port (not signed off): 20 passed; failed: routing, drc, lvs, slack, clocks;
+    open: structure, ir, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals
+
+Routing, drc, lvs, slack and clocks passed on the partition and failed only
+on their pending rows from the first run, which are now removed with the
+antenna row (the kit has no antenna rules at either level). With the pending
+list as committed, the run leaves structure, ir, electrical and record open.
+
+=========================== ============== ==============
+figure                      first run      second run
+=========================== ============== ==============
+setup slack (ns)            -0.006         +0.016
+hold slack (ns)             -0.002         +0.004
+clock latency (ns)          not recorded   0.339
+clock skew (ns)             not recorded   0.104
+port skew (ns)              not recorded   0.047
+clock-pin slew over 60 ps   32 pins        0
+SE slew over 0.32 ns        4,284 pins     0
+pins over 0.32 ns in all    4,284          3 (up to 0.343 ns)
+router check markers        12,019         0
+DRC rules broken            4              0 (11,518 stock markers)
+GDS wires missing           3              0
+IR drop VDD / VSS           1.97% / 4.27%  1.97% / 4.26%
+cell area (um2)             3,993          4,255
+wire length (um)            211,910        209,920
+power (mW)                  49.1           48.0
+=========================== ============== ==============
+
+The stream log of the second run has no path-joining warning (the first had
+five), and no database wire is missing from its GDS, so the patches written
+into the DEF also removed the short end segments that KLayout had joined. The open items are these:
+
+* ``ir``: the drop peaks at the link register file ``u_low`` on the east
+  edge (124.7, 50.1 um), 4.26% on VSS. The nearest VSS feed points of the
+  top's M9 straps lie at x = 106.4 um, and each register file draws 2.0 mW
+  there. The grid and the feed points were not changed in these runs.
+* ``electrical``: three pins at the slow corner reach 0.343 ns of slew
+  against 0.32 ns (``_23486_/A`` first, then a scan-in pin of
+  ``beat_data[170]_reg``).
+* ``structure``: 15 constant outputs (``csr_rdata[17]`` and up) and 32 unread
+  inputs (``csr_wdata``) have no ``[[allow]]`` entry.
+* ``record``: the runs table holds no row, since no whole run has passed.
+
+The slow-corner setup margin is small (+0.016 ns at sign-off), on
+``rst_n`` paths into the request FIFOs. The macros are moved onto the track
+grid in the routing stage rather than placed there by the floorplan. The
+SRAM views are typical only, so the timing and IR figures that involve them
+are estimates.

@@ -209,8 +209,12 @@ ended::
 
 Routing, drc, lvs, slack and clocks passed on the partition and failed only
 on their pending rows from the first run, which are now removed with the
-antenna row (the kit has no antenna rules at either level). With the pending
-list as committed, the run leaves structure, ir, electrical and record open.
+antenna row (the kit has no antenna rules at either level). A third run of
+the same command on the same database, with the pending list as committed,
+ended::
+
+    SIGNOFF OPEN voq_port (not signed off): 25 passed; open: structure, ir, electrical, record;
+    not applicable: frozen, antenna, rebuilt, levels, goals
 
 =========================== ============== ==============
 figure                      first run      second run

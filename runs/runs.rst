@@ -5,7 +5,11 @@ One row for each run that reached a stage and decided something. Slack is
 the worst setup slack at the slow corner (SS) in ns; hold is the worst hold
 slack. Timing before a clock tree has an ideal clock; figures that rest on the
 typical-only SRAM views are estimates. A record of each run stands beside this
-table under the run's name.
+table under the run's name; the partition's routing and both of its sign-off
+runs are in the record "Partition clock tree, routing and first sign-off".
+Sign-off rows give the sign-off command's own figures (extracted parasitics,
+both corners); DRC counts the rules broken beyond those that stock blocks
+break.
 
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================
 run                                 commit   level    stage        WNS      TNS       hold     overflow  DRC     area (um2, cells/core)
@@ -15,4 +19,6 @@ Partition placement at 30 queues    17ce445  voq_port placement    +0.089   0   
 Partition placement at 30 queues    17ce445  voq_port global route +0.068   0         not run  0         n/a     3,493 / 16,841 (57.4%)
 Top placement over the abstracts    2875bb4  hihi_voq placement    +0.009   0         not run  n/a       n/a     1,280 / 191,402 (73.5%)
 Top placement over the abstracts    2875bb4  hihi_voq global route -0.656   -5.453    not run  0         n/a     1,280 / 191,402 (73.5%)
+Partition first sign-off            255f15a  voq_port sign-off     -0.006   n/a       -0.002   0         4 rules n/a
+Partition second sign-off           208d301  voq_port sign-off     +0.016   0         +0.004   0         0       4,255 / 16,841 (62.4%)
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

@@ -9,7 +9,7 @@ Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASA
 
 ## Targets and results
 
-Figures marked CI come from `make ci` in a fresh clone at commit bc14f89 (9 steps passed in 7 minutes). Layout figures come from the runs named, each with a record in `runs/`. Placement and global-route timing uses estimated parasitics and an ideal clock, and the SRAM views are typical only, so every timing figure is an estimate.
+Figures marked CI come from `make ci` in a fresh clone at commit 208d301 (9 steps passed in 8 minutes). Layout figures come from the runs named, each with a record in `runs/`. Placement and global-route timing uses estimated parasitics and an ideal clock, and the SRAM views are typical only, so every timing figure is an estimate.
 
 | target | source | required | measured | run |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ Open: the partition's sign-off leaves three checks open, each in `signoff/pendin
 | `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 | `xcheck` | the four-state simulation: no control output unknown after reset |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. At bc14f89 all nine steps passed in 7 minutes.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. At 208d301 all nine steps passed in 8 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port`, then on `hihi_voq`, and the project's own checks. It takes hours and runs outside CI. `make model` runs the Murphi models, also outside CI.
 

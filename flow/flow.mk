@@ -56,7 +56,7 @@ define run_stage
 	set -o pipefail; $(2) $(if $(4),$(subst -threads 4,-threads $(4),$(OPENROAD)),$(OPENROAD)) $(1) 2>&1 | tee $(3)
 endef
 
-PORT_SETUP := flow/voq_port/setup.tcl $(FLOW_LIB) $(PORT_SDC) constraints/common.sdc
+PORT_SETUP := flow/voq_port/setup.tcl $(FLOW_LIB) $(PORT_SDC) constraints/common.sdc constraints/voq_port/wire_inputs.sdc
 
 $(PORT_BUILD)/floorplan.md5: $(PORT_NETLIST) $(PORT_SETUP) flow/voq_port/floorplan.tcl flow/voq_port/pdn.tcl flow-force
 	$(content_stamp)

@@ -56,7 +56,7 @@ $(BUILD)/%/synth.v $(BUILD)/%/synth_stat.txt: $(BUILD)/%/synth.md5 $(SYNTH_LIB)/
 
 # one sta session a mode, since a session keeps the constraints it has read
 define synth_timing_rule
-$$(BUILD)/%/synth_timing_$(1).txt: $$(BUILD)/%/synth.v constraints/%/$(1).sdc constraints/common.sdc flow/lib/synth_timing.tcl
+$$(BUILD)/%/synth_timing_$(1).txt: $$(BUILD)/%/synth.v constraints/%/$(1).sdc constraints/common.sdc constraints/voq_port/wire_inputs.sdc flow/lib/synth_timing.tcl
 	FLOW_HOME=$$(FLOW_HOME) SYNTH_TOP=$$* SYNTH_OUT=$$(BUILD)/$$* SYNTH_MODE=$(1) SYNTH_MODELS="$$(SYNTH_MODELS_$$*)" \
 	sta -no_init -no_splash -exit flow/lib/synth_timing.tcl > $$(BUILD)/$$*/synth_timing_$(1).log 2>&1
 	grep -E "^(wns|tns|worst)|^Warning" $$@

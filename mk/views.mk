@@ -111,7 +111,7 @@ $$(VIEWS)/$(1).v $$(VIEWS)/$(1)_supply.v &: $$(call VIEW_LEVEL_INPUTS,$(1))
 	$$(call view_keep,$$(VIEWS)/$(1).v)
 	$$(call view_keep,$$(VIEWS)/$(1)_supply.v)
 
-$$(VIEWS)/$(1)_%.sdc: $$(call VIEW_LEVEL_INPUTS,$(1)) constraints/$(1)/%.sdc constraints/common.sdc \
+$$(VIEWS)/$(1)_%.sdc: $$(call VIEW_LEVEL_INPUTS,$(1)) constraints/$(1)/%.sdc constraints/common.sdc constraints/voq_port/wire_inputs.sdc \
 		$(if $(filter hihi_voq,$(1)),$$(foreach corner,slow fast,$$(VIEWS)/voq_port_$$(corner).lib))
 	$$(call view_session,$(1),sdc_$$*,$$@)
 	$$(call view_keep,$$@)

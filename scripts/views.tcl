@@ -51,6 +51,8 @@ proc set_driving_cell {args} {
     set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
 }
 set clock_tree_built 1
+# with the top's wire transitions at the partition's inputs, as the flow writes its views
+set ::wire_transitions 1
 read_constraints $sdc
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $out

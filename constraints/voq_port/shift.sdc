@@ -1,4 +1,5 @@
 create_clock -name clk -period 10000 [get_ports clk]
+source [file join [file dirname [info script]] wire_inputs.sdc]
 source [file join [file dirname [info script]] .. common.sdc]
 
 # scan chains shift in this mode

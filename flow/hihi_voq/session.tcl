@@ -184,20 +184,21 @@ proc clock_branch_of {inst} {
   return ""
 }
 
+# the worse corner's spread, and a quarter of the other's, so that a branch that is early at one corner
+# alone is still brought in while the other corner's spread stays
 proc partition_spread {arrivals} {
-  set worst 0
-  foreach corner {slow fast} {
+  set spreads [lmap corner {slow fast} {
     set values [dict values [dict get $arrivals $corner]]
-    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
-  }
-  return $worst
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+  }]
+  expr {[tcl::mathfunc::max {*}$spreads] + 0.25 * [tcl::mathfunc::min {*}$spreads]}
 }
 
 # equal branches at both corners
 # the tree stage equals the branch heads at the slow corner with estimated wires. with extracted
 # wires a branch can still reach its partitions early at both corners, and an LVT or SLVT buffer
-# ahead of its head is added while the predicted spread of the partitions' pin arrival over both
-# corners falls.
+# ahead of its head is added while the predicted cost of the partitions' pin arrival (partition_spread)
+# falls.
 proc balance_branches {refresh} {
   set block [ord::get_db_block]
   set step {BUFx4_ASAP7_75t_L {24.1 14.1} BUFx4_ASAP7_75t_SL {20.5 13.3}}
@@ -239,7 +240,7 @@ proc balance_branches {refresh} {
     set name clock_branch_${branch}_delay_eco_$round
     insert_buffer -buffer_cell $kind -load_pins [list clock_branch_$branch/A] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_clk
-    puts [format "branch %s: %s ahead of its head, predicted spread %.1f ps from %.1f ps" $branch $kind [lindex $best 0] $now]
+    puts [format "branch %s: %s ahead of its head, predicted cost %.1f ps from %.1f ps" $branch $kind [lindex $best 0] $now]
     eval $refresh
   }
 }

@@ -10,7 +10,8 @@ with open(configuration_path, "rb") as stream:
 
 delay_pattern = re.compile(
     r"^set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\](.*?)\[get_ports \{(\S+)\}\]$")
-driver_pattern = re.compile(r"^set_driving_cell -lib_cell (\S+) .*\[get_ports \{(\S+)\}\]$")
+driver_pattern = re.compile(r"^set_driving_cell (?:-(?:rise|fall|min|max)\s+)*-lib_cell (\S+) .*\[get_ports \{(\S+)\}\]$")
+transition_pattern = re.compile(r"^set_input_transition (?:-(?:rise|fall|min|max)\s+)*([\d.]+) \[get_ports \{(\S+)\}\]$")
 load_pattern = re.compile(r"^set_load -pin_load ([\d.]+) \[get_ports \{(\S+)\}\]$")
 reference_pattern = re.compile(r"-reference_pin \[get_pins \{(\S+)\}\]")
 
@@ -54,6 +55,7 @@ for path in sdc_paths:
     delays = {}
     drivers = {}
     loads = {}
+    transitions = {}
     with open(path) as stream:
         for line in stream:
             line = line.strip()
@@ -68,6 +70,8 @@ for path in sdc_paths:
                     record[side] = value_ps if previous is None else (min if side == "min" else max)(previous, value_ps)
             elif found := driver_pattern.match(line):
                 drivers[found.group(2)] = found.group(1)
+            elif found := transition_pattern.match(line):
+                transitions[found.group(2)] = max(transitions.get(found.group(2), 0.0), float(found.group(1)))
             elif found := load_pattern.match(line):
                 loads[found.group(2)] = float(found.group(1))
     if not delays:
@@ -84,13 +88,14 @@ for path in sdc_paths:
                   nanoseconds(record["min"]), nanoseconds(record["max"]), record["clock"], record["reference"],
                   drivers.get(port, "") if direction == "input" else "",
                   f"{loads[port]:g}" if port in loads else "",
+                  f"{transitions[port]:g}" if port in transitions else "",
                   electrical["driver"] if electrical else "", f"{electrical['load_ff']:g}" if electrical else "",
                   budget["name"])
         rows.setdefault(fields, []).append(index)
 
 writer = csv.writer(sys.stdout, lineterminator="\n")
 writer.writerow(["mode", "ports", "direction", "bits", "bound_min_ns", "bound_max_ns", "sdc_min_ns", "sdc_max_ns",
-                 "clock", "reference_pin", "sdc_driver", "sdc_load_ff", "budget_driver", "budget_load_ff",
+                 "clock", "reference_pin", "sdc_driver", "sdc_load_ff", "sdc_max_transition_ps", "budget_driver", "budget_load_ff",
                  "budget_entry"])
 for fields, indices in sorted(rows.items(), key=lambda item: (item[0][0], item[0][2], item[0][1])):
     mode, base, direction, *rest = fields

@@ -33,6 +33,13 @@ cells, so the RVT Liberty files must be loaded wherever the constraints are
 read. Timing views of the partition should be written without the driving cell
 on ``clk``, because the view writer counts it into every arc.
 
+The partition's inputs that the top drives over a long wire also carry the
+transition that the wire delivers at the pin (section "Input transitions of
+the partition"). The flow's stages and the partition's timing views apply it
+to the late analysis in place of the driving cell; the sign-off reads the
+driving cell on both edges, as its port check requires, and the early
+analysis keeps it everywhere.
+
 Reference edge of the port delays
 ---------------------------------
 
@@ -77,23 +84,29 @@ FF       85 to 140             120 to 190               205 to 330
 The partition's clock tree run gives its insertion at each corner, and the
 top's tree is then built to that figure.
 
-Flat timing in the release run (run record "Whole make signoff from a clean
-checkout at d801707, the release run") measured the mean register arrival of
-each level, in ps:
+Flat timing in the whole run at 23ecb57 (run record "Whole make signoff from
+a clean checkout at 23ecb57, flat timing closed") measured the mean register
+arrival of each level, in ps:
 
 ======== ======== ========================= ===================================
 corner   top      partitions                partitions against the top
 ======== ======== ========================= ===================================
-SS       716.0    704.0 to 730.4            -12.0 to +14.4 (``u_port0`` early,
-                                            the rest late)
-FF       447.5    442.3 to 468.7            -5.3 to +21.2 (``u_port7`` over
-                                            the 20 ps by 1.2)
+SS       712.3    703.5 to 724.4            -8.8 to +12.1 (``u_port7`` and
+                                            ``u_port0`` early, the rest late)
+FF       444.3    442.1 to 452.4            -2.2 to +8.1
 ======== ======== ========================= ===================================
 
-The partition's own insertion from its clock pin is 330 ps at SS in its own
-sign-off (mean of its registers behind a ``BUFx4`` on ``clk``), and the
-partitions' clock pins sit 268 to 294 ps ahead of the top's mean register
-arrival at SS. The top's tree is estimated with its wires on
+The release run at d801707 read -12.0 to +14.4 ps at SS and -5.3 to +21.2 ps
+at FF (``u_port7`` over the 20 ps by 1.2). The eco's branch balance then
+weighed only the worse corner's spread of the partitions' pin arrival, so it
+left ``u_port0``'s branch early at SS, where the other corner's spread was
+larger; it now adds a quarter of the better corner's spread to its cost, and
+delays such a branch too.
+
+The partition's own insertion from its clock pin is 332 ps at SS in its own
+sign-off (mean of its registers behind a ``BUFx4`` on ``clk``; 330 ps in the
+release run), and the top's eco reads 281 ps at SS and 171 ps at FF from the
+pin with the top's wire on it. The top's tree is estimated with its wires on
 M7, where its long clock wires run, and each strip zone's delay line mixes LVT
 and SLVT buffers, because an all-LVT line loses delay faster from the slow to
 the fast corner than the partitions' clock does, and no count of LVT buffers
@@ -132,8 +145,9 @@ Hold binds at the fast corner, where the share is 11 ps. In flat timing the
 partitions' clock pins are hierarchical, and the addition is left out there,
 because flat timing derates the partitions' own cells.
 
-With the addition, flat timing of the release run met hold in both modes at
-both corners (+0.0089 ns at FF) and missed setup at SS on two endpoints:
+With the addition, flat timing of the release run at d801707 met hold in
+both modes at both corners (+0.0089 ns at FF) and missed setup at SS on two
+endpoints:
 the reset of ``u_port0`` (-0.0048 ns) and the line input ``line_data[278]``
 of ``u_port1`` (-0.0026 ns). The top's split stage, on its own extraction,
 reports those two paths at +0.015 and +0.031 ns through the partition's view, 20 and 34 ps better than flat timing, although the
@@ -145,9 +159,10 @@ of 56.8 and 72.8 ps, where the partition alone, driven by the ``BUFx4`` and
 5 fF of its constraints, gives 33 and 28 ps of slew and 36.0 ps of delay. The
 extra 20.8 and 36.8 ps are the gap (run record "Whole make signoff from a
 clean checkout at d801707, the release run"). The partition's input
-transitions must therefore come from the top's real wires, at least on the
-reset and the odd ports' line inputs; that needs a new partition layout and
-is open.
+transitions now come from the top's real wires (section "Input transitions of
+the partition"), and the whole run at 23ecb57 met setup in flat timing at SS
+(+0.0184 ns, the top's own AHB-Lite input; +0.0400 ns on the odd ports' line
+inputs and +0.0921 ns on the even ports' reset) and hold at FF (+0.0120 ns).
 
 Top-level budgets
 -----------------
@@ -234,6 +249,14 @@ other inputs but ``clk``, ``shift`` mode  in    3250  -20   top 3000, top wire 2
 every output, ``shift`` mode              out   3250  -45   top 3000, top wire 230, balance 20
 ========================================= ===== ===== ===== ============================================
 
+The table gives the budgets that the top is held to. The partition's own
+constraints time two groups later than their budget, by the most that flat
+timing of the release layout read below the partition alone (section "Input
+transitions of the partition"): the line inputs at 575 ps, 75 ps past the
+budget, and ``rst_n`` at 395 ps, 45 ps past it. The budget stays the
+specification's; the later delay only makes the partition's repair work on
+those paths as they are timed in the full chip.
+
 The minimum input delays are what the top guarantees at the fast corner. The
 partition's hold repair pads every input up to its minimum with a margin of
 30 ps, and one set of constraints serves all eight copies, so a minimum below
@@ -265,6 +288,49 @@ strip register's hold time of 22 ps at the slow corner, with a few picoseconds
 spare. In ``shift`` mode every output takes the 45 ps, and the line and strip
 inputs keep their functional minimum, because their top paths are the same in
 both modes.
+
+Input transitions of the partition
+----------------------------------
+
+The partition's constraints drive every input with a ``BUFx4_ASAP7_75t_R`` and
+5 fF, which gives about 30 ps of slew at the pin. At the top most partition
+inputs end a long wire: the odd ports' line bus crosses the south row on M7
+from the top's input buffer, and the strip's reset, grant and register bus
+wires run up to 600 um. Flat timing of the release layout read, at SS, the
+worst transition at the first cell behind each pin over all eight instances:
+
+=================================== ============== ============== ===============
+inputs                              even ports     odd ports      constraint
+=================================== ============== ============== ===============
+``line_valid``, ``line_sop``,       17 ps          214 ps         215 ps
+``line_data``
+``gnt_valid``, ``gnt_queue``        186 ps         198 ps         200 ps
+``csr_*`` inputs                    181 ps         220 ps         220 ps
+``rst_n``                           121 ps         293 ps         295 ps
+=================================== ============== ============== ===============
+
+The first cell (a hold buffer or the port buffer) is slower by up to 37 ps at
+such a slew, and a timing view written for 30 ps does not carry that delay
+to the top. The constraints therefore name these inputs with their worst
+transition, and where the flow's stages and the timing views read them, the
+late analysis takes the transition in place of the driving cell. The early
+analysis keeps the driving cell, since the even ports' line inputs do arrive
+with a sharp edge and hold binds there. The sign-off reads the driving cell
+on both edges, as its port check requires, so the partition's sign-off is
+the lighter of the two analyses on these inputs.
+
+With the transitions in place, the partition alone still read more slack
+through some pins than flat timing did: up to 71 ps on a line input and
+30.5 ps on the reset, from the top's own delay past the budget (its input
+buffer and the 43 fF crossing wire to the odd ports) and from the 5% derate
+on the top's share of the clock. The line inputs and the reset are timed
+that much later (75 and 45 ps, above). On the release partition the flow's
+timing read -39.6 ps on the line inputs and -19.3 ps on the reset with both
+changes, against +64.8 and +59.3 ps without them. The flow repaired those
+paths to +0.013 ns in its own timing, and flat timing of the resulting
+layouts read at least +0.0296 ns through every partition pin at SS (run
+record "Whole make signoff from a clean checkout at 23ecb57, flat timing
+closed").
 
 Exceptions
 ----------

@@ -93,31 +93,32 @@ data wires come back from each port to the OR tree in the hub.
 ================ =============== ======== ============ ================================================= ===================
 bus              width           stations layers       route                                             segment slack
 ================ =============== ======== ============ ================================================= ===================
-line, even port  258 in, 1 out   0        M5           south die edge, M5 across the 6 um margin         +0.042 / +0.021
-line, odd port   258 in, 1 out   0        M7, M5       south die edge on M7, straight over the south     -0.003 / +0.025
+line, even port  258 in, 1 out   0        M5           south die edge, M5 across the 6 um margin         +0.096 / +0.020
+line, odd port   258 in, 1 out   0        M7, M5       south die edge on M7, straight over the south     +0.040 / +0.024
                                                        partition, down to M5 in the row channel
-fabric, odd port 258 out         0        M5           partition's north edge, M5 straight through the   +0.285 / +0.072
+fabric, odd port 258 out         0        M5           partition's north edge, M5 straight through the   +0.249 / +0.080
                                                        strip to the north die edge
-fabric, even     258 out         0        M5, M7       up to M7 in the row channel, straight over the    +0.175 / +0.117
+fabric, even     258 out         0        M5, M7       up to M7 in the row channel, straight over the    +0.139 / +0.127
                                                        north partition to the port buffer just above
                                                        the row channel, then through the strip
-request          7 out           0        M2 to M7     partition register to the framer east of the      +0.363 / +0.061
+request          7 out           0        M2 to M7     partition register to the framer east of the      +0.368 / +0.056
                                                        keep-out, over the north partition on M7 for
                                                        even ports, through the band for ports 0 and 1
-grant            7 in            0        M2 to M7     deframer's per-port register to the partition,    +0.112 / +0.029
+grant            7 in            0        M2 to M7     deframer's per-port register to the partition,    +0.038 / +0.030
                                                        as the request
-register bus     21 out, 17 in   2        M2 to M7     AHB-Lite slave (west) through the band to the     out +0.100 / +0.034
-                                                       hub, hub registers to every partition as the      back +0.002 / +0.125
+register bus     21 out, 17 in   2        M2 to M7     AHB-Lite slave (west) through the band to the     out +0.119 / +0.039
+                                                       hub, hub registers to every partition as the      back +0.030 / +0.119
                                                        request; a station on ``PORT_ENABLE`` and
                                                        ``RESYNC_CYCLES`` and one on the read return
 ================ =============== ======== ============ ================================================= ===================
 
 The segment slack, in ns, is the worst setup slack at the slow corner in
 ``func`` mode and the worst hold slack in either mode at either corner of the
-paths that cross the bus's partition pins, from flat timing of the release
-run with extracted parasitics of both levels (run record "Whole make signoff
-from a clean checkout at d801707, the release run"). The partition reset
-(-0.005 / +0.075) and the scan chains (+0.150 / +0.030) have no row.
+paths that cross the bus's partition pins, from flat timing of the whole run
+at 23ecb57 with extracted parasitics of both levels (run record "Whole make
+signoff from a clean checkout at 23ecb57, flat timing closed"); where even
+and odd ports share a row, the worse of the two. The partition reset
+(+0.055 / +0.088) and the scan chains (+0.202 / +0.042) have no row.
 
 Power columns
 -------------
@@ -181,12 +182,12 @@ architecture had before. The top's global route of the routed partitions
 (CUGR) carries the band's traffic on M4 (87%, with 138 gcells over) and M6
 (77%) and leaves M2 empty; the detailed router closed it with no violation.
 
-On the final layout of the release run the top has 639 mm of signal wire:
-365 mm on M7, 101 mm on M3, 78 mm on M4, 66 mm on M5, 26 mm on M6 and 3 mm
-on M2, with 112,041 vias. Its eco and split stages rerouted 53 and 2 nets
-and ended with no detailed-route violation, and the sign-off's routing check
-passed (run record "Whole make signoff from a clean checkout at d801707, the
-release run").
+On the final layout of the whole run at 23ecb57 the top has 637 mm of signal
+wire: 367 mm on M7, 99 mm on M3, 77 mm on M4, 65 mm on M5, 26 mm on M6 and
+3 mm on M2, with 113,496 vias. Its eco and split stages rerouted 48 and 6
+nets and ended with no detailed-route violation, and the sign-off's routing
+check passed (run record "Whole make signoff from a clean checkout at
+23ecb57, flat timing closed").
 
 Global route
 ------------
@@ -204,11 +205,9 @@ the register bus stations of the frozen RTL answer.
 What was run and what was not
 -----------------------------
 
-Run: the release run at d801707, a whole ``make signoff`` from a clean
-checkout, with both levels to GDS, their sign-off runs (both SIGNOFF PASS)
-and flat timing over the top and all eight partitions, from which the segment
-slacks come. The odd ports' line bus (-0.003 ns) and the even ports' reset
-(-0.005 ns) miss setup at the slow corner in flat timing while both levels
-meet their own, and are open; the budgets document gives the cause as far as
-it was found. Not run: the typical corner flat. Every slack rests on the
+Run: the whole run at 23ecb57, a ``make signoff`` from a clean checkout,
+with both levels to GDS, their sign-off runs (both SIGNOFF PASS) and flat
+timing over the top and all eight partitions, from which the segment slacks
+come; every bus meets setup and hold there. Not run: the typical corner
+flat. Every slack rests on the
 SRAMs' typical-only views and is an estimate.

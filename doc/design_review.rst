@@ -41,7 +41,8 @@ First review
        are posted in order; the interface specification gives both.
      - ``test=registers`` (every window, data and ``ahb_hreadyout`` timing);
        flat timing over the top's second routed layout (register bus out
-       -0.032 ns, read data back +0.050 ns at SS; the bus plan)
+       -0.032 ns, read data back +0.050 ns at SS) and over the whole run at
+       23ecb57 (out +0.119 ns, back +0.030 ns; the bus plan)
    * - R3
      - Two back-to-back writes to port 3, soft reset then ``RESYNC_CYCLES``:
        the port's own reset cleared its control and the second write was lost
@@ -135,9 +136,10 @@ Second review
        registers are balanced to the partitions' register arrival; the timing
        budgets document gives the latency range the budgets assume.
      - ``signoff run --early`` on both levels (budgets as written); flat timing
-       across the top and all eight instances in the release run (the
-       partitions' registers -12.0 to +14.4 ps from the top's at SS and -5.3
-       to +21.2 ps at FF against 20 ps, ``u_port7`` at FF open)
+       across the top and all eight instances in the whole run at 23ecb57
+       (the partitions' registers -8.8 to +12.1 ps from the top's at SS and
+       -2.2 to +8.1 ps at FF, within 20 ps; fabric outputs +0.139 ns, line
+       inputs hold +0.020 ns)
    * - S2
      - Under full line and lane load with multicast grants, a delayed free push
        lands in the cycle of a relink, and the append has the other: the push

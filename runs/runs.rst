@@ -71,4 +71,12 @@ Release run, make signoff           d801707  hihi_voq sign-off     +0.001   n/a 
 Release run, make signoff           d801707  both     flat timing  -0.005   -0.009    +0.009   n/a       n/a     12 of 13 steps
 Release run, make release           d801707  voq_port release      +0.045   0         +0.011   0         0       SIGNOFF PASS, 30 passed
 Release run, make release           d801707  hihi_voq release      +0.001   n/a       +0.009   0         0       SIGNOFF PASS, 30 passed
+Pin slew probe, release layout      d801707  both     flat timing  -0.005   -0.009    +0.009   n/a       n/a     pin slew up to 293 ps
+Partition sdc, no late driver       none     voq_port sign-off     n/a      n/a       n/a      n/a       n/a     sdc FAIL, driver/func
+Partition sdc, wire transitions     23ecb57  voq_port sign-off     n/a      n/a       n/a      n/a       n/a     sdc PASS, 20 of 20
+Flat timing closed, make signoff    23ecb57  voq_port final        +0.013   0         +0.010   0         n/a     4,184 / 18,672 (56.0%)
+Flat timing closed, make signoff    23ecb57  hihi_voq split        +0.017   0         +0.012   0         n/a     3 repeaters, 0 slew misses
+Flat timing closed, make signoff    23ecb57  voq_port sign-off     +0.037   0         +0.013   0         0       4,184 / 18,672 (56.0%), PASS
+Flat timing closed, make signoff    23ecb57  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
+Flat timing closed, make signoff    23ecb57  both     flat timing  +0.018   0         +0.012   n/a       n/a     13 of 13 steps
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

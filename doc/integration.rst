@@ -10,12 +10,12 @@ power and the hand-off views. The pins' function and cycle timing are given
 in the Hihi-VOQ interface specification, and the budgets are derived in the
 Hihi-VOQ timing budgets document.
 
-Both levels are signed off by the release run, a whole ``make signoff`` from
-a clean checkout at d801707 (run record "Whole make signoff from a clean
-checkout at d801707, the release run"); flat timing over the top and its
-eight partitions still misses setup by 0.005 ns at SS, which is open. The
-views of release 1.0 are built by ``make views`` from the databases of that
-run, and the README's section "Release 1.0" names them.
+Both levels are signed off, and flat timing over the top and its eight
+partitions is met, by a whole ``make signoff`` from a clean checkout at
+23ecb57 (run record "Whole make signoff from a clean checkout at 23ecb57,
+flat timing closed"). The views of release 1.1 are built by ``make views``
+from the databases of that run, and the README's section "Release 1.1"
+names them.
 
 Outlines
 --------
@@ -96,24 +96,24 @@ TT       0.110 to 0.180        0.150 to 0.230           0.260 to 0.410
 FF       0.085 to 0.140        0.120 to 0.190           0.205 to 0.330
 ======== ===================== ======================== ==========================
 
-The release run's layouts give (ns):
+The layouts of the run at 23ecb57 give (ns):
 
 ======== ======================= ====================== ============================
 corner   top register latency,   partition insertion,   partitions' registers
          mean and range          own sign-off           against the top's, flat
 ======== ======================= ====================== ============================
-SS       0.716 (0.700 to 0.729)  0.330                  -12.0 to +14.4 ps
-TT       not measured            not measured           not measured
-FF       0.448 (0.432 to 0.459)  not measured           -5.3 to +21.2 ps
+SS       0.712 (0.696 to 0.724)  0.332                  -8.8 to +12.1 ps
+TT       not measured            0.243                  not measured
+FF       0.444 (0.428 to 0.457)  0.193                  -2.2 to +8.1 ps
 ======== ======================= ====================== ============================
 
-The top's latency and the balance come from flat timing of the release run,
-the partition's insertion from its sign-off with its own ``BUFx4_ASAP7_75t_R``
-on ``clk`` (run record "Whole make signoff from a clean checkout at d801707,
-the release run"). The top's latency lies above its planned window, which
-changes no budget, because the budgets take only the balance. ``u_port7`` is
-1.2 ps over the 20 ps balance at FF, which is open. Both latencies move the
-arcs of the Liberty views.
+The top's latency and the balance come from flat timing of the run at
+23ecb57, the partition's insertion from its sign-off with its own
+``BUFx4_ASAP7_75t_R`` on ``clk`` (run record "Whole make signoff from a clean
+checkout at 23ecb57, flat timing closed"). The top's latency lies above its
+planned window, which changes no budget, because the budgets take only the
+balance, and the balance is met at both corners. Both latencies move the arcs
+of the Liberty views.
 
 Port budgets
 ------------
@@ -145,7 +145,8 @@ The partition's budgets, for timing a ``voq_port`` instance alone, are derived
 in the timing budgets document, section "Partition budgets". The view
 ``voq_port_budgets.csv`` gives them for every port bus and mode, as the
 partition's sign-off configuration bounds them and as its constraints set
-them after the tree, with the reference register, driver and load of each.
+them after the tree, with the reference register, driver, load and late
+transition of each.
 
 The Liberty views carry no on-chip-variation derate: OpenSTA's
 ``write_timing_model`` ignores ``set_timing_derate``. Their clock-to-output
@@ -256,15 +257,15 @@ is shared between the levels, because their drops add:
 ======== ============ ============================== ==========================
 level    share        VDD / VSS                      run
 ======== ============ ============================== ==========================
-voq_port 0.8%         0.777% / 0.305%                release run at d801707
-hihi_voq 1.7%         0.882% / 0.947%                release run at d801707
+voq_port 0.8%         0.777% / 0.309%                run at 23ecb57
+hihi_voq 1.7%         0.898% / 0.982%                run at 23ecb57
 ======== ============ ============================== ==========================
 
-The worst points add to at most 1.66% on VDD and 1.25% on VSS, within the
+The worst points add to at most 1.68% on VDD and 1.29% on VSS, within the
 2.5% limit. Macro power in the analysis is 3.5 mW per ``fakeram_256x128`` and
 2.0 mW per ``fakeregfile_128x64``, and logic power comes from the testbench's
 workload run. The top's sign-off run gives 393 mW for the block, 381 mW of it
-in the eight partitions at 47.7 mW each, the partition's own figure from its
+in the eight partitions at 47.6 mW each, the partition's own figure from its
 workload run.
 
 Views
@@ -275,7 +276,7 @@ databases of both levels, their SPEF and their GDS as they stand. It rebuilds
 neither level: ``make gds-voq_port`` and ``make gds-hihi_voq`` build those
 first. Each LEF, Liberty, netlist and SDC view is written in an OpenROAD
 session of its own with four threads, two sessions at a time, and the target
-stops when a tool fails or a view is missing or empty. On the release run's
+stops when a tool fails or a view is missing or empty. On the release 1.0
 databases it took 3 min 10 s. In the table, LEVEL is ``voq_port`` or
 ``hihi_voq``.
 
@@ -304,9 +305,12 @@ file                                      content
                                           once for each instance (``read_spef -path u_portN``)
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of each mode as the flow reads them after the
                                           tree, port delays on the reference register that the
-                                          mean clock arrival picks
+                                          mean clock arrival picks; the partition's long-wire
+                                          inputs keep the driving cell for the early edge and
+                                          take the top's wire transition on the late one
 ``voq_port_budgets.csv``                  the partition's port budgets, from its sign-off
-                                          configuration and the two SDC views
+                                          configuration and the two SDC views, with each
+                                          input's late transition where it has one
 ``LEVEL_pins.csv``                        every signal pin with its edge, layer and centre
 ========================================= ==========================================================
 
@@ -340,14 +344,13 @@ are analysed at 6.06 mW (data) and 6.98 mW (link) against the specification's
 ================================ ==================== ========================= =============================
 figure (ns)                      partition            top                       flat, top and partitions
 ================================ ==================== ========================= =============================
-setup, ``func``, SS              +0.045               +0.001                    -0.005 (reset of ``u_port0``,
-                                                                                line input of ``u_port1``)
-setup, ``func``, TT              +0.201               +0.147                    not run
-setup, ``func``, FF              +0.281               +0.214                    +0.214
-hold, worst mode and corner      +0.011               +0.009                    +0.009
+setup, ``func``, SS              +0.037               +0.018                    +0.018 (the top's AHB-Lite
+                                                                                address input)
+setup, ``func``, TT              +0.168               +0.144                    not run
+setup, ``func``, FF              +0.235               +0.211                    +0.211
+hold, worst mode and corner      +0.013               +0.012                    +0.012
 ================================ ==================== ========================= =============================
 
-All figures come from the release run (run record "Whole make signoff from a
-clean checkout at d801707, the release run"): both levels are signed off,
-and flat timing misses setup by 0.005 ns, which is open in the project's
-pending list.
+All figures come from the run at 23ecb57 (run record "Whole make signoff
+from a clean checkout at 23ecb57, flat timing closed"): both levels are
+signed off, and flat timing meets setup and hold.

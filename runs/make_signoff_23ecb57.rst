@@ -168,8 +168,44 @@ Every partition lies within 12.1 ps of the top's registers at both corners
 (the release run: -12.0 to +14.4 ps at SS and -5.3 to +21.2 ps at FF). The
 top's mean register arrival is 712.3 ps at SS and 444.3 ps at FF.
 
-Not run
--------
+Release bars
+------------
 
-The deck's rules were not run over either whole GDS of this run; the
-sign-off's DRC judged the windows it draws.
+``make release`` ran next in the same clone, on the same databases. Its
+first start, at 23ecb57 from 20:59:56 UTC, wrote every hand-off view with
+``make views`` in 2 min 25 s; the partition's SDC views now give the
+long-wire inputs a driving cell on the early edge only, and the port budgets
+view left those inputs' driver column empty, so that start was stopped
+during its sign-off runs. Commit a424cd6 changes only the budgets view's
+parser (it reads the edge and corner flags and adds the late transition),
+and ``make release`` at a424cd6 ran from 21:03:43 to 21:45:39 UTC (42 min):
+it rewrote ``voq_port_budgets.csv`` alone, every other view being up to date,
+and ran ``signoff run --release`` on both levels side by side::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS voq_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hihi_voq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's took 10 min 42 s and the top's 41 min 50 s. Commit a424cd6
+carries the annotated tag ``v1.1``.
+
+Whole-GDS DRC
+-------------
+
+The 70 rules of the flow's KLayout deck (``platforms/asap7/drc/asap7.lydrc``)
+from its M6 section to its V9 section ran alone over the top's whole GDS of
+release 1.1 (``build/views/hihi_voq.gds``, the partition's layout merged in),
+deep mode, four threads, in 15 min 38 s and 2.5 GB. As on release 1.0 they
+found no M6, M7, M8 or M9 width or spacing marker, and only the via alignment
+rules that stock blocks break too: V6.M7.AUX.2 at 28 places and V7.M8.AUX.2
+at 50.
+
+The deck's lower sections did not finish over a partition GDS. Over release
+1.0's partition, the V0 to V5 sections in deep mode were stopped after 92 min
+in rule V1.M1.EN.1, and the whole deck in deep mode after 67 min in rule
+ACTIVE.W.2; over this run's partition, the whole deck in flat mode with
+35 um tiles was stopped after 30 min in rule ACTIVE.W.3, and the V0 to V5
+sections in flat mode with 20 um tiles after 20 min in rule V1.M1.EN.1 again.
+None of them gave a result, and the sign-off's DRC, which judged the windows
+it draws, is the only DRC of the lower layers.

@@ -79,4 +79,7 @@ Flat timing closed, make signoff    23ecb57  hihi_voq split        +0.017   0   
 Flat timing closed, make signoff    23ecb57  voq_port sign-off     +0.037   0         +0.013   0         0       4,184 / 18,672 (56.0%), PASS
 Flat timing closed, make signoff    23ecb57  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
 Flat timing closed, make signoff    23ecb57  both     flat timing  +0.018   0         +0.012   n/a       n/a     13 of 13 steps
+Release 1.1, make release           a424cd6  voq_port release      +0.037   0         +0.013   0         0       SIGNOFF PASS, 30 passed
+Release 1.1, make release           a424cd6  hihi_voq release      +0.018   n/a       +0.012   0         0       SIGNOFF PASS, 30 passed
+Release 1.1, whole-GDS DRC M6-V9    a424cd6  hihi_voq DRC deck     n/a      n/a       n/a      n/a       0       2 stock via rules only
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

@@ -2,16 +2,22 @@
 
 Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASAP7 at 900 MHz. It takes 64-byte cells from eight 200 Gb/s line ports, stores each port's cells in a 256-cell buffer of its own, links them into one virtual output queue per fabric destination, requests them from the remote crossbar arbiter and sends one cell on the port's fabric lane for every grant. It is built as eight copies of one hardened partition, `voq_port` (instances `u_port0` to `u_port7`), under the top level `hihi_voq`. Each partition holds four `fakeram_256x128` and two `fakeregfile_128x64` macros. The pins, registers and cycle timing are given in the Hihi-VOQ interface specification, and the units, floorplan and budgets in the Hihi-VOQ specification.
 
-**Both levels are signed off: `voq_port` and `hihi_voq` each end SIGNOFF PASS** in one whole `make signoff` from a clean checkout at d801707, the release run (3 h 10 min, run record "Whole make signoff from a clean checkout at d801707, the release run"). One of the project's own checks is open: flat timing over the top and all eight partitions misses setup by 0.0048 ns at SS on the reset of `u_port0` and 0.0026 ns on an odd port's line input, and `u_port7`'s registers are clocked 21.2 ps from the top's at FF against 20 ps, while hold is met (+0.0089 ns). The RTL is frozen (commit a0919f0) and the partition outline follows from it at 52.1% utilization. `NUM_QUEUES` is 30, the queue count whose partition synthesis comes nearest the 22,000 cells of the requirements (run record "Queue count at synthesis").
+**Both levels are signed off and flat timing is met: `voq_port` and `hihi_voq` each end SIGNOFF PASS, and every one of the project's own checks passes,** in one whole `make signoff` from a clean checkout at 23ecb57 (2 h 38 min, 13 of 13 steps, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). Flat timing over the top and all eight partitions meets setup (+0.0184 ns at SS) and hold (+0.0120 ns at FF) in both modes, and every partition's registers lie within 12.1 ps of the top's at SS and FF. The partition's constraints now carry the transitions that the top's long wires deliver at its input pins, and time the line inputs and reset as late as the top delivers them (the budgets document, section "Input transitions of the partition"). Release 1.1 (tag `v1.1`) is built from that run and passed `signoff run --release` on both levels. The RTL is frozen (commit a0919f0) and the partition outline follows from it at 52.1% utilization. `NUM_QUEUES` is 30, the queue count whose partition synthesis comes nearest the 22,000 cells of the requirements (run record "Queue count at synthesis").
 
 ![voq_port after routing and fill](runs/voq_port_final.png)
 ![hihi_voq after routing and fill](runs/hihi_voq_final.png)
 
+## Release 1.1
+
+Release 1.1 is commit a424cd6, tagged `v1.1`; it supersedes release 1.0. Its layouts come from `make signoff` on a clean checkout of 23ecb57, which ended with all 13 steps passed in 2 h 38 min: SIGNOFF PASS on `voq_port` and on `hihi_voq` (29 checks each) with both sign-off runs recorded, and every own check passed, flat timing included. Commit a424cd6 changes from 23ecb57 only the parser of the port budgets view, so every input of the flow and of the sign-off runs is the same at both commits; `make signoff` was not run again at a424cd6. `make release` at a424cd6 on those databases built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included, in 42 min (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). The views are built, not committed: `make signoff` and `make release` rebuild them from the tagged commit.
+
+Open at release: DRC of the layers below M6 is judged only in the sign-off's windows; over the whole top GDS the deck's M6 to V9 rules found no marker beyond the stock via alignment rules (see Status).
+
 ## Release 1.0
 
-Release 1.0 is commit d801707, tagged `v1.0`. On a clean checkout of it, `make signoff` ended SIGNOFF PASS on `voq_port` (29 checks) and on `hihi_voq` (29 checks) with both sign-off runs recorded, in 3 h 10 min; `make release` on the same databases then built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included (run record "Whole make signoff from a clean checkout at d801707, the release run"). The views are built, not committed: `make signoff` and `make release` rebuild them from the tagged commit.
+Release 1.0 is commit d801707, tagged `v1.0`, superseded by release 1.1. On a clean checkout of it, `make signoff` ended SIGNOFF PASS on `voq_port` (29 checks) and on `hihi_voq` (29 checks) with both sign-off runs recorded, in 3 h 10 min; `make release` on the same databases then built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included (run record "Whole make signoff from a clean checkout at d801707, the release run"). The views are built, not committed: `make signoff` and `make release` rebuild them from the tagged commit.
 
-Open at release, each in `signoff/pending` or under Status:
+Open at release 1.0, each then in `signoff/pending` or under Status (the first three are closed in release 1.1):
 - flat timing, setup at SS: -0.0048 ns (reset of `u_port0`) and -0.0026 ns (line input of `u_port1`), with hold met;
 - flat timing, clock balance at FF: `u_port7` +21.2 ps against 20 ps;
 - the partition's constraints still take its input transitions and port loads as a `BUFx4` and 5 fF, not the top's real wires, which is the cause of the flat setup miss;
@@ -19,40 +25,40 @@ Open at release, each in `signoff/pending` or under Status:
 
 ## Targets and results
 
-Layout, timing and sign-off figures come from the release run at d801707 (`make signoff` in a fresh clone, both sign-off runs with `--record` into `runs/signoff.csv`), unless the run column names another. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at d801707 with an empty HOME (9 steps passed in about 8 minutes, beside two whole `make signoff` runs). The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
+Layout, timing and sign-off figures come from the whole run at 23ecb57 (`make signoff` in a fresh clone, both sign-off runs with `--record` into `runs/signoff.csv`, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"), unless the run column names another. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at a424cd6 with an empty HOME. The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
 
 | target | source | required | measured | run |
 |---|---|---|---|---|
-| clock, `func` mode | requirements, limits | 1.111 ns at SS, 0.63 V, 100 C; setup and hold met | partition setup +0.045 ns, hold +0.019 ns; top setup +0.001 ns, hold +0.009 ns; flat setup -0.0048 ns at SS (missed: reset of `u_port0`, line input of `u_port1` at -0.0026 ns), hold +0.009 ns at FF | release run |
-| clock, `shift` mode | requirements, limits | 10 ns, setup and hold met | partition setup +6.03 ns, hold +0.011 ns; top setup +6.19 ns, hold +0.009 ns; flat setup +6.19 ns, hold +0.009 ns | release run |
+| clock, `func` mode | requirements, limits | 1.111 ns at SS, 0.63 V, 100 C; setup and hold met | partition setup +0.037 ns, hold +0.013 ns; top setup +0.018 ns, hold +0.012 ns; flat setup +0.018 ns at SS, hold +0.012 ns at FF | run at 23ecb57 |
+| clock, `shift` mode | requirements, limits | 10 ns, setup and hold met | partition setup +6.10 ns, hold +0.013 ns; top setup +6.20 ns, hold +0.012 ns; flat setup +6.20 ns, hold +0.012 ns | run at 23ecb57 |
 | clock uncertainty, derates | requirements, limits | 33 ps setup, 8 ps hold, 5% (10% on macros) | in both modes' constraints of both levels; the top adds 45 ps of setup and 12 ps of hold at the partitions' clock pins for the derate that the partition's views leave out | CI |
-| port budgets (line 400/450 ps, fabric 450 ps, request and grant 500 ps, AHB-Lite 610 ps) | requirements, limits | met at the die pins | top sign-off: every die-pin path met; flat: odd ports' line inputs -0.003 ns (missed) | release run |
-| partition size | requirements | 22,000 cells (estimate) | 24,338 mapped cells, 22,119 logic cells by the sign-off's count | release run |
-| top size, own cells | requirements | 15,000 cells (estimate) | 2,280 mapped cells with 610 flip-flops; 10,997 placed with port, crossing and repair buffers | release run |
-| SLVT share | requirements | at most 28% of cells at each level | partition 1.7% (573 of 33,850), top 1.2% (134 of 10,997) | release run, layout figures |
-| partition layout | requirements, limits | routed on M1 to M6, DRC and LVS clean | DRC passed in the 40 of 196 windows that the sign-off draws, LVS 7 of 7, worst slew 0.252 ns | release run |
-| top layout | requirements, limits | routed, DRC and LVS clean | DRC passed in 425 of 2124 windows, LVS 7 of 7, worst slew 0.293 ns | release run |
-| partition outline | requirements | aspect 1:1 to 1.5:1, 52% utilization at RTL freeze | 138.024 x 139.84 um, aspect 1.01, 52.1% (cells with scan, taps and macros over the core, `make freeze-utilization`); 56.3% routed | partition at RTL freeze, release run |
-| die | requirements | two rows of four partitions under a strip | 588.216 x 359.68 um (211,570 um2), 74.7% of the top's core used, fill aside | release run |
-| PLL keep-out | requirements, limits | 45 x 45 um, 5 um halo, nothing inside | at x = 124.554 to 169.554 um on the north edge, nothing inside by the floorplan check | release run |
-| routing layers | requirements, limits | partitions M1 to M6, top M7, power M8 and M9 | partition M2 to M6, top M2 to M7 (365 mm of its 639 mm on M7), grid M8 and M9 | release run |
+| port budgets (line 400/450 ps, fabric 450 ps, request and grant 500 ps, AHB-Lite 610 ps) | requirements, limits | met at the die pins | top sign-off and flat timing: every die-pin path met (flat: AHB-Lite address +0.018 ns, odd ports' line inputs +0.040 ns) | run at 23ecb57 |
+| partition size | requirements | 22,000 cells (estimate) | 24,338 mapped cells, 22,119 logic cells by the sign-off's count | run at 23ecb57 |
+| top size, own cells | requirements | 15,000 cells (estimate) | 2,280 mapped cells with 610 flip-flops; 11,319 placed with port, crossing and repair buffers | run at 23ecb57 |
+| SLVT share | requirements | at most 28% of cells at each level | partition 1.8% (595 of 32,916), top 0.8% (96 of 11,319) | run at 23ecb57, layout figures |
+| partition layout | requirements, limits | routed on M1 to M6, DRC and LVS clean | DRC passed in the 40 of 196 windows that the sign-off draws, LVS 7 of 7, worst slew 0.270 ns | run at 23ecb57 |
+| top layout | requirements, limits | routed, DRC and LVS clean | DRC passed in 425 of 2124 windows, LVS 7 of 7, worst slew 0.284 ns | run at 23ecb57 |
+| partition outline | requirements | aspect 1:1 to 1.5:1, 52% utilization at RTL freeze | 138.024 x 139.84 um, aspect 1.01, 52.1% (cells with scan, taps and macros over the core, `make freeze-utilization`); 56.0% routed | partition at RTL freeze, run at 23ecb57 |
+| die | requirements | two rows of four partitions under a strip | 588.216 x 359.68 um (211,570 um2), 74.7% of the top's core used, fill aside | run at 23ecb57 |
+| PLL keep-out | requirements, limits | 45 x 45 um, 5 um halo, nothing inside | at x = 124.554 to 169.554 um on the north edge, nothing inside by the floorplan check | run at 23ecb57 |
+| routing layers | requirements, limits | partitions M1 to M6, top M7, power M8 and M9 | partition M2 to M6, top M2 to M7 (367 mm of its 637 mm on M7), grid M8 and M9 | run at 23ecb57 |
 | plain channels | requirements | at most 12 um | 8.04 um between columns, 6 um margins, 12 um row channel | specification |
-| scan chains | requirements | at most 500 flip-flops (450 planned), within one level | 98 chains: 12 of 354 or 355 flops in each partition, two of 305 in the top; all shifted in simulation on the routed netlists | release run |
-| clock tree | specification | partitions' registers within 20 ps of the top's | -12.0 to +14.4 ps at SS; -5.3 to +21.2 ps at FF (missed by 1.2 ps, `u_port7`) | release run, flat timing |
-| static IR drop | requirements, limits | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.777% on VDD and 0.305% on VSS; top 0.882% and 0.947%; together 1.66% and 1.25% | release run |
-| line and lane fill, least-served port | requirements, limits | 100% | 100% and 100% | release run, bench |
-| grant to first beat | requirements, limits | at most 12 cycles, equal on every port, constant | 8 cycles, spread 0 | release run, bench |
-| testbench coverage | requirements | 90% of lines and branches | top 100% of lines (479) and branches (190), partition 100% (358, 151) | release run |
-| mutants | requirements | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | release run |
+| scan chains | requirements | at most 500 flip-flops (450 planned), within one level | 98 chains: 12 of 354 or 355 flops in each partition, two of 305 in the top; all shifted in simulation on the routed netlists | run at 23ecb57 |
+| clock tree | specification | partitions' registers within 20 ps of the top's | -8.8 to +12.1 ps at SS; -2.2 to +8.1 ps at FF | run at 23ecb57, flat timing |
+| static IR drop | requirements, limits | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.777% on VDD and 0.309% on VSS; top 0.898% and 0.982%; together 1.68% and 1.29% | run at 23ecb57 |
+| line and lane fill, least-served port | requirements, limits | 100% | 100% and 100% | run at 23ecb57, bench |
+| grant to first beat | requirements, limits | at most 12 cycles, equal on every port, constant | 8 cycles, spread 0 | run at 23ecb57, bench |
+| testbench coverage | requirements | 90% of lines and branches | top 100% of lines (479) and branches (190), partition 100% (358, 151) | run at 23ecb57 |
+| mutants | requirements | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | run at 23ecb57 |
 
 ## Status
 
-Closed, with the release run's figures: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; the partition's minimum input delays from what the top guarantees; hold across both levels in flat timing; `make views` for the hand-off views; and the scan shift simulation of all 98 chains on the routed netlists.
+Closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; flat timing over the top and all eight partitions in both modes at SS and FF, setup, hold and the 20 ps clock balance between the levels; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels, with the partition's input transitions and late deliveries taken from flat timing of the release layout; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; `make views` for the hand-off views; the floorplan check; the four-state simulation; and the scan shift simulation of all 98 chains on the routed netlists.
 
-Open, each in `signoff/pending` with its figure:
-- Flat timing, setup at SS: -0.0048 ns on the reset of `u_port0` and -0.0026 ns on the line input `line_data[278]` of `u_port1`, paths that both levels meet on their own. The top's split stage times them 20 and 34 ps better through the partition's view. Three attempts closed most of the gap: the partition's minimum input delays from what the top guarantees, which took hold buffers off the line inputs; the strip registers balanced to the partitions' registers as flat timing measures them (from -0.083 ns to -0.036 ns at the fourth top layout, -0.033 ns in the whole run at 86fd775); then 45 ps of setup uncertainty at the partitions' clock pins for the derate that the views leave out, against which the top's eco repairs (-0.0048 ns in the release run). A probe after the release run found the rest in the first cell of each path, a hold buffer at the partition pin: the top delivers 121 ps (reset) and 207 ps (odd line input) of slew there, which adds 20.8 and 36.8 ps to that buffer against the partition alone, whose constraints drive every input with a `BUFx4` and 5 fF. Two fixes follow, each needing new layouts, and neither was run: the partition's input transitions from the top's real wires, so that its view and repair see the slow edge, or the hold delay on those inputs moved out of the partition to the top's side of the short even-port paths, so that the odd ports no longer pay for it.
-- Flat timing, balance at FF: `u_port7`'s registers 21.2 ps after the top's mean, 1.2 ps over the 20 ps of the budgets.
-- DRC is judged by the sign-off in the windows that it draws (40 of 196 in the partition, 425 of 2124 in the top). Over the whole top GDS only the deck's M6 to V9 rules were run (no width or spacing marker, M7.W.2 included; only the via alignment rules that stock blocks break too); the rest of the deck was not run over either whole GDS.
+How flat timing was closed, in four attempts: the partition's minimum input delays from what the top guarantees, which took hold buffers off the line inputs; the strip registers balanced to the partitions' registers as flat timing measures them (-0.083 to -0.036 ns); 45 ps of setup uncertainty at the partitions' clock pins for the derate that the views leave out (-0.033 to -0.0048 ns, the release run at d801707); and, at 23ecb57, the transitions that the top's wires deliver at the partition's inputs (up to 295 ps, against the 30 ps of the `BUFx4` that the constraints drive them with), taken by the flow and the partition's timing views on the late edge, with the line inputs and reset timed as late as flat timing found them (+0.018 ns, every path through a partition pin at least +0.029 ns). The top's branch balance now also weighs the better corner's spread, which brought `u_port7` from +21.2 ps to +4.9 ps at FF.
+
+Open:
+- DRC is judged by the sign-off in the windows that it draws (40 of 196 in the partition, 425 of 2124 in the top). Over the whole top GDS of release 1.1, as of release 1.0, the deck's M6 to V9 rules found no width or spacing marker (M7.W.2 included), only the via alignment rules that stock blocks break too. The deck's lower sections gave no result over a whole partition GDS: runs in deep mode and in tiled flat mode were stopped after 20 to 92 minutes inside single rules (ACTIVE.W.2, ACTIVE.W.3, V1.M1.EN.1), so the layers below M6 have only the sign-off's windows.
 
 The locked cell counts (44,000 and 30,000) are the specification's ceiling, twice the estimates, and the estimates stay the sizing targets of the table above. The locked limits hold the frozen outline's area as a goal of each level (19,301 to 19,302 um2 and 211,569 to 211,570 um2), which both layouts meet.
 
@@ -70,9 +76,9 @@ The locked cell counts (44,000 and 30,000) are the specification's ceiling, twic
 | `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 | `xcheck` | the four-state simulation: no control output unknown after reset |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at d801707 with an empty HOME, `.ci/run` passed all nine steps in about 8 minutes, beside two whole `make signoff` runs, and at 9665dad, the release's records and documents on top, in 473 s.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at a424cd6 with an empty HOME, `.ci/run` passed all nine steps in 610 s, beside the two sign-off runs of `make release` and two KLayout DRC runs; at 9665dad, alone, it took 473 s.
 
-`make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port` beside the top's layout, then on `hihi_voq` beside the scan shift simulation of both levels on their routed netlists, and then the project's other checks: flat timing (`make flat-timing`), the layout figures (`make layout-figures`), the floorplan check and the four-state simulation. Both sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It takes about three hours and runs outside CI; two ran side by side on the machine's 15 cores and 47 GB, and the top's sign-off peaks above 11 GB. The release run at d801707 took 3 h 10 min (run record "Whole make signoff from a clean checkout at d801707, the release run"). `make release` then builds the views and runs `signoff run --release` on both levels side by side on the same databases; the record check of `--release` compares the figures that the `--record` run of `make signoff` wrote. `make views` writes the hand-off views of both levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
+`make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port` beside the top's layout, then on `hihi_voq` beside the scan shift simulation of both levels on their routed netlists, and then the project's other checks: flat timing (`make flat-timing`), the layout figures (`make layout-figures`), the floorplan check and the four-state simulation. Both sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It takes two and a half to three hours and runs outside CI; two ran side by side on the machine's 15 cores and 47 GB, and the top's sign-off peaks above 11 GB. The release run at d801707 took 3 h 10 min beside another whole run (run record "Whole make signoff from a clean checkout at d801707, the release run"), and the run at 23ecb57, alone on the machine, 2 h 38 min (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). `make release` then builds the views and runs `signoff run --release` on both levels side by side on the same databases; the record check of `--release` compares the figures that the `--record` run of `make signoff` wrote. `make views` writes the hand-off views of both levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
 
 ## Tools
 

@@ -207,5 +207,43 @@ in rule V1.M1.EN.1, and the whole deck in deep mode after 67 min in rule
 ACTIVE.W.2; over this run's partition, the whole deck in flat mode with
 35 um tiles was stopped after 30 min in rule ACTIVE.W.3, and the V0 to V5
 sections in flat mode with 20 um tiles after 20 min in rule V1.M1.EN.1 again.
-None of them gave a result, and the sign-off's DRC, which judged the windows
-it draws, is the only DRC of the lower layers.
+None of them gave a result.
+
+The same V0 to V5 and M1 to M5 sections then ran clipped: one KLayout
+session for each 20 um square (deep mode, one thread, eight sessions side
+by side), its window 1 um larger on every side, over the partition's GDS of
+this run (49 squares) and over the top's GDS of release 1.1 wherever a square
+is not wholly inside a partition (298 squares: the strip, the channels, the
+margins and every partition edge). A square inside a partition took 5 to
+200 s. Markers were counted in the level's own cell when their centre lies in
+the square, and in whole library or via cells; cells that a window cuts
+(KLayout's ``:CLIP`` variants) give edge artefacts and were left out.
+Every session ended with status 0.
+
+The partition's 49 squares and the top's 298 ran from 21:58:22 to 23:05:25
+UTC. Markers in the level's own cell, within the squares:
+
+=============== ============ ============
+rule            ``voq_port`` ``hihi_voq``
+=============== ============ ============
+M1.S.2          301          27
+M1.S.4-5        1            0
+M1.S.6          80           1
+M4.S.3          25           15
+M4.S.4          5            13
+M4.S.5          704          2,990
+M5.S.5          8            542
+V1.S.4          820          71
+=============== ============ ============
+
+Inside whole library and via cells they found V0.S.1 (ICG and tie cells),
+M1.S.2 and V1.S.4 (scan flip-flops) and the via alignment rules V2.M3.AUX.2,
+V4.M5.AUX.2 and V5.M6.AUX.2 (the kit's via cells): 1,024 markers in the
+partition's squares and 5,920 in the top's. Every rule above is one that the
+sign-off's DRC lists among those that stock blocks break too (its
+``violations.txt`` of this run); no width, area or enclosure rule has a
+marker. The deck's M1.S.2 carries a blank name in its output and is counted
+under its description. Left out: 6,334 and 48,169 markers in cells cut by a
+window, and the squares wholly inside a partition at the top, whose layers
+below M6 are the partition's own. This is a probe outside ``make``; its
+sessions and counting were run from a scratch folder and are not committed.

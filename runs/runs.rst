@@ -82,4 +82,5 @@ Flat timing closed, make signoff    23ecb57  both     flat timing  +0.018   0   
 Release 1.1, make release           a424cd6  voq_port release      +0.037   0         +0.013   0         0       SIGNOFF PASS, 30 passed
 Release 1.1, make release           a424cd6  hihi_voq release      +0.018   n/a       +0.012   0         0       SIGNOFF PASS, 30 passed
 Release 1.1, whole-GDS DRC M6-V9    a424cd6  hihi_voq DRC deck     n/a      n/a       n/a      n/a       0       2 stock via rules only
+Clipped DRC probe, V0 to M5         23ecb57  both     DRC deck     n/a      n/a       n/a      n/a       0       347 squares, stock rules only
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

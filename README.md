@@ -11,7 +11,7 @@ Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASA
 
 Release 1.1 is commit a424cd6, tagged `v1.1`; it supersedes release 1.0. Its layouts come from `make signoff` on a clean checkout of 23ecb57, which ended with all 13 steps passed in 2 h 38 min: SIGNOFF PASS on `voq_port` and on `hihi_voq` (29 checks each) with both sign-off runs recorded, and every own check passed, flat timing included. Commit a424cd6 changes from 23ecb57 only the parser of the port budgets view, so every input of the flow and of the sign-off runs is the same at both commits; `make signoff` was not run again at a424cd6. `make release` at a424cd6 on those databases built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included, in 42 min (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). The views are built, not committed: `make signoff` and `make release` rebuild them from the tagged commit.
 
-Open at release: DRC of the layers below M6 is judged only in the sign-off's windows; over the whole top GDS the deck's M6 to V9 rules found no marker beyond the stock via alignment rules (see Status).
+Open at release: DRC over the whole GDS is judged by the sign-off in its windows only; the deck's M6 to V9 rules over the whole top GDS and a clipped probe of its V0 to M5 rules found markers only in rules that stock blocks break too, and its FEOL rules were not run over a whole GDS (see Status).
 
 ## Release 1.0
 
@@ -58,7 +58,7 @@ Closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF P
 How flat timing was closed, in four attempts: the partition's minimum input delays from what the top guarantees, which took hold buffers off the line inputs; the strip registers balanced to the partitions' registers as flat timing measures them (-0.083 to -0.036 ns); 45 ps of setup uncertainty at the partitions' clock pins for the derate that the views leave out (-0.033 to -0.0048 ns, the release run at d801707); and, at 23ecb57, the transitions that the top's wires deliver at the partition's inputs (up to 295 ps, against the 30 ps of the `BUFx4` that the constraints drive them with), taken by the flow and the partition's timing views on the late edge, with the line inputs and reset timed as late as flat timing found them (+0.018 ns, every path through a partition pin at least +0.029 ns). The top's branch balance now also weighs the better corner's spread, which brought `u_port7` from +21.2 ps to +4.9 ps at FF.
 
 Open:
-- DRC is judged by the sign-off in the windows that it draws (40 of 196 in the partition, 425 of 2124 in the top). Over the whole top GDS of release 1.1, as of release 1.0, the deck's M6 to V9 rules found no width or spacing marker (M7.W.2 included), only the via alignment rules that stock blocks break too. The deck's lower sections gave no result over a whole partition GDS: runs in deep mode and in tiled flat mode were stopped after 20 to 92 minutes inside single rules (ACTIVE.W.2, ACTIVE.W.3, V1.M1.EN.1), so the layers below M6 have only the sign-off's windows.
+- DRC is judged by the sign-off in the windows that it draws (40 of 196 in the partition, 425 of 2124 in the top). Over the whole top GDS of release 1.1, as of release 1.0, the deck's M6 to V9 rules found no width or spacing marker (M7.W.2 included), only the via alignment rules that stock blocks break too. The deck's lower sections gave no result as whole-GDS runs: in deep mode and in tiled flat mode they were stopped after 20 to 92 minutes inside single rules (ACTIVE.W.2, ACTIVE.W.3, V1.M1.EN.1). A probe outside `make` then ran the V0 to V5 and M1 to M5 sections in 20 um squares over the whole partition GDS and over the top's GDS outside the partitions' interiors: every marker lies in a rule that the sign-off lists among those that stock blocks break too, and no width, area or enclosure rule has one; markers in cells that a square's window cuts were left out (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). The deck's FEOL sections (well to LIG) were not run over either whole GDS.
 
 The locked cell counts (44,000 and 30,000) are the specification's ceiling, twice the estimates, and the estimates stay the sizing targets of the table above. The locked limits hold the frozen outline's area as a goal of each level (19,301 to 19,302 um2 and 211,569 to 211,570 um2), which both layouts meet.
 

@@ -10,6 +10,7 @@ include mk/sim.mk
 include mk/model.mk
 include flow/synth.mk
 include flow/flow.mk
+include mk/eco.mk
 include mk/checks.mk
 include mk/scan.mk
 include mk/flat.mk

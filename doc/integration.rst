@@ -17,6 +17,18 @@ flat timing closed"). The views of release 1.1 are built by ``make views``
 from the databases of that run, and the README's section "Release 1.1"
 names them.
 
+Release 1.2 changes one behaviour: the five error counters hold at 0xFFFF
+instead of wrapping (interface specification, section "Register map"). It is
+an eco on the signed-off databases of release 1.1, which adds cells beside the
+counters' registers and reroutes only the nets that they join (run record
+"Release 1.2 eco: saturating error counters"). For an integrator nothing
+changes at the pins: the outline, every pin's place and layer, the clock tree,
+the budgets, the supplies and the LEF abstracts are those of release 1.1, and
+the partition's LEF view is byte for byte the same. The GDS, netlists, SPEF
+and Liberty views are new, and ``make release`` writes them into
+``build/views_eco``. The partition's Liberty arcs differ from those of
+release 1.1 by well under a picosecond, and its area by the new cells.
+
 Outlines
 --------
 
@@ -272,7 +284,9 @@ Views
 -----
 
 ``make views`` writes every hand-off view into ``build/views`` from the final
-databases of both levels, their SPEF and their GDS as they stand. It rebuilds
+databases of both levels, their SPEF and their GDS as they stand. The views of
+release 1.2 come the same way from the eco databases, by ``make views-eco``
+into ``build/views_eco``, with the same file names. It rebuilds
 neither level: ``make gds-voq_port`` and ``make gds-hihi_voq`` build those
 first. Each LEF, Liberty, netlist and SDC view is written in an OpenROAD
 session of its own with four threads, two sessions at a time, and the target

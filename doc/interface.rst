@@ -196,8 +196,17 @@ The AHB-Lite slave takes 32-bit word accesses. ``ahb_haddr`` bits 15 to 12
 select a 4 KB window: 0 for the top's registers and p + 1 for port p. Windows
 9 to 15, a size other than word (``ahb_hsize`` not 2) and an address not
 aligned to a word get an ERROR response. Offsets inside a window that are not
-listed read 0 and ignore writes. Counters are 16 bits, wrap, and are cleared
-by any write.
+listed read 0 and ignore writes. Counters are 16 bits and are cleared by any
+write. The error counters (``GNT_CRC_ERRORS``, ``BEATS_DROPPED``,
+``HEADERS_DROPPED``, ``GRANTS_IGNORED`` and ``RESYNCS``) saturate: at 0xFFFF
+a further event leaves them at 0xFFFF. The traffic counters (``CELLS_IN`` and
+``CELLS_OUT``) wrap from 0xFFFF to 0, since software reads them as
+differences. A clearing write works alike on both kinds, at 0xFFFF too.
+
+Change from release 1.1: in release 1.1 every counter wraps, so a burst of
+65,536 errors between two reads reads as none. From release 1.2 the five
+error counters hold at 0xFFFF. Nothing else differs: ports, offsets, access
+timing, reset values and pipeline depths are those of release 1.1.
 
 Top registers (window 0):
 
@@ -206,7 +215,7 @@ offset   name                   access reset   function
 ======== ====================== ====== ======= =========================================
 0x000    ``PORT_ENABLE``        RW     0xFF    bit p lets port p take new cells
 0x004    ``PORT_SOFT_RESET``    RW     0x00    bit p holds port p in reset
-0x008    ``GNT_CRC_ERRORS``     RC     0       grant words dropped for a bad CRC
+0x008    ``GNT_CRC_ERRORS``     RC     0       grant words dropped for a bad CRC, saturates
 0x00C    ``IRQ_STATUS``         W1C    0       bit 0 CRC error, bit 1 resync entry
 0x010    ``IRQ_ENABLE``         RW     0       enables for ``IRQ_STATUS``
 0x020+4p ``RESYNC_CYCLES``      RW     24      bits 7:0, ignore window of port p
@@ -221,12 +230,12 @@ Port registers (window p + 1):
 offset     name                   access function
 ========== ====================== ====== ================================================
 0x000      ``STATUS``             RO     bits 8:0 free buffers, bit 16 free list built
-0x004      ``CELLS_IN``           RC     good headers taken
-0x008      ``CELLS_OUT``          RC     cells sent, counted at the first beat, per leaf
-0x00C      ``BEATS_DROPPED``      RC     beats dropped for a missing ``line_sop``
-0x010      ``HEADERS_DROPPED``    RC     bad headers
-0x014      ``GRANTS_IGNORED``     RC     grant entries not accepted, resync aside
-0x018      ``RESYNCS``            RC     resync entries and dropped grant words
+0x004      ``CELLS_IN``           RC     good headers taken, wraps
+0x008      ``CELLS_OUT``          RC     cells sent, counted at the first beat, per leaf, wraps
+0x00C      ``BEATS_DROPPED``      RC     beats dropped for a missing ``line_sop``, saturates
+0x010      ``HEADERS_DROPPED``    RC     bad headers, saturates
+0x014      ``GRANTS_IGNORED``     RC     grant entries not accepted, resync aside, saturates
+0x018      ``RESYNCS``            RC     resync entries and dropped grant words, saturates
 0x100+4q   ``QUEUE_LENGTH``       RO     bits 8:0, cells that joined queue q and are not granted
 ========== ====================== ====== ================================================
 

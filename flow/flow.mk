@@ -113,12 +113,17 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DI
 	$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# stream of design 1 from DEF 2 into 3, with the cell layouts 4 and the LEFs 5
+define stream_gds
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(5),<lef-files>$(abspath $(lef))</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(dir $(3))klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(4)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(dir $(3))klayout.lyt -rd out_file=$(3:.gds=.tmp.gds) \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(dir $(3))gds.log
+	mv $(3:.gds=.tmp.gds) $(3)
+endef
+
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(PORT_BUILD)/klayout.lyt
-	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=voq_port -rd in_def=$< -rd in_files="$(KIT_GDS)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd out_file=$(@:.gds=.tmp.gds) \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/gds.log
-	mv $(@:.gds=.tmp.gds) $@
+	$(call stream_gds,voq_port,$<,$@,$(KIT_GDS),$(KIT_LEFS))
 
 # utilization of the netlist with scan flops over the floorplan's core, the figure of RTL freeze
 .PHONY: freeze-utilization
@@ -203,11 +208,7 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.md5
 TOP_GDS_IN := $(PORT_BUILD)/final.gds $(KIT_GDS)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_GDS_IN)
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS) $(PORT_ABSTRACT)/voq_port.lef,<lef-files>$(abspath $(lef))</lef-files>)|' $(KIT_DIR)/KLayout/asap7.lyt > $(TOP_BUILD)/klayout.lyt
-	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hihi_voq -rd in_def=$< -rd in_files="$(TOP_GDS_IN)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$(@:.gds=.tmp.gds) \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/gds.log
-	mv $(@:.gds=.tmp.gds) $@
+	$(call stream_gds,hihi_voq,$<,$@,$(TOP_GDS_IN),$(KIT_LEFS) $(PORT_ABSTRACT)/voq_port.lef)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/lib/picture.py
 	$(PYTHON_EXE) flow/lib/picture.py $< $@ $(abspath $(PORT_ABSTRACT)/voq_port.lef)

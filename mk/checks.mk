@@ -5,6 +5,7 @@ SIGNOFF_STEP_SECONDS ?= 36000
 
 .PHONY: check-floorplan early-voq_port early-hihi_voq ci signoff
 .PHONY: ci-signoff-hihi_voq ci-signoff-voq_port signoff-voq_port signoff-hihi_voq
+.PHONY: ci-signoff-hihi_voq_eco ci-signoff-voq_port_eco signoff-voq_port_eco signoff-hihi_voq_eco
 
 # reads whatever is placed, so a missing database fails here instead of being rebuilt
 check-floorplan:
@@ -25,6 +26,13 @@ ci-signoff-hihi_voq:
 ci-signoff-voq_port:
 	$(call signoff_run,signoff/voq_port.toml --only $(CI_CHECKS),$(BUILD)/signoff-ci-port)
 
+# the eco levels on the patched copy of the rtl and the testbench
+ci-signoff-hihi_voq_eco: $(ECO_SRC)/done
+	$(call signoff_run,signoff/hihi_voq_eco.toml --only $(CI_CHECKS),$(BUILD)/signoff-ci-top-eco)
+
+ci-signoff-voq_port_eco: $(ECO_SRC)/done
+	$(call signoff_run,signoff/voq_port_eco.toml --only $(CI_CHECKS),$(BUILD)/signoff-ci-port-eco)
+
 early-voq_port:
 	$(call signoff_run,signoff/voq_port.toml --early $(BUILD)/voq_port/place.odb,$(BUILD)/signoff-ci-early-port)
 
@@ -38,6 +46,12 @@ signoff-voq_port:
 
 signoff-hihi_voq:
 	$(call signoff_run,signoff/hihi_voq.toml $(SIGNOFF_RECORD),$(BUILD)/signoff/hihi_voq)
+
+signoff-voq_port_eco:
+	$(call signoff_run,signoff/voq_port_eco.toml $(SIGNOFF_RECORD),$(BUILD)/signoff/voq_port_eco)
+
+signoff-hihi_voq_eco:
+	$(call signoff_run,signoff/hihi_voq_eco.toml $(SIGNOFF_RECORD),$(BUILD)/signoff/hihi_voq_eco)
 
 # every step runs within its time bound, and the last line counts them. steps of the first list run
 # beside the others, since they share no files with them, and their output follows at the end. in the
@@ -90,39 +104,67 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_BESIDE := ci-signoff-hihi_voq ci-signoff-voq_port
+CI_BESIDE := ci-signoff-hihi_voq ci-signoff-voq_port ci-signoff-hihi_voq_eco ci-signoff-voq_port_eco
 CI_STEPS := place-voq_port early-voq_port scan-shift-voq_port synth-hihi_voq early-hihi_voq check-floorplan xcheck
 
-ci:
+# the patched copy is made once, ahead of the steps that read it side by side
+ci: $(ECO_SRC)/done
 	$(call run_steps,$(CI_BESIDE),$(CI_STEPS),$(CI_STEP_SECONDS))
 
-# hours long and outside ci, so both levels are rebuilt before the command and the own scripts run
-# the partition's sign-off runs beside the top's layout, and the chains shift beside the top's
-# sign-off, whose levels check reads the partition's verdict
+# hours long and outside ci, so both levels are rebuilt before the command and the own scripts run.
+# each sign-off run starts beside the next layout step, and one make at a time reads the stages'
+# stamps. the eco of each level follows its frozen layout, and the chains shift beside the eco
+# top's sign-off, whose levels check reads the eco partition's verdict.
 SIGNOFF_STEPS := final-voq_port gds-voq_port abstract-voq_port signoff-voq_port& \
-	final-hihi_voq gds-hihi_voq wait scan-shift-voq_port& scan-shift-hihi_voq& signoff-hihi_voq \
-	flat-timing layout-figures check-floorplan xcheck
+	eco-voq_port eco-abstract-voq_port signoff-voq_port_eco& \
+	final-hihi_voq gds-hihi_voq signoff-hihi_voq& eco-hihi_voq \
+	scan-shift-voq_port& scan-shift-hihi_voq& scan-shift-eco& signoff-hihi_voq_eco wait \
+	flat-timing flat-timing-eco layout-figures layout-figures-eco check-floorplan xcheck xcheck-eco
+
+.PHONY: scan-shift-eco flat-timing-eco layout-figures-eco xcheck-eco
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift-voq_port scan-shift-hihi_voq SCAN_SUFFIX=_eco SCAN_BUILD=$(BUILD)/scan_shift_eco
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_eco \
+		FLAT_TOP_RUN=$(BUILD)/signoff/hihi_voq_eco FLAT_PORT_RUN=$(BUILD)/signoff/voq_port_eco
+
+layout-figures-eco:
+	$(MAKE) --no-print-directory layout-figures FIGURES_SUFFIX=_eco FLAT_BUILD=$(BUILD)/flat_eco
+
+xcheck-eco: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=designs/hihi_voq_eco.json XCHECK_BUILD=$(BUILD)/xcheck_eco
 
 # chains are shifted through the routed databases
 signoff: export SCAN_STAGE = final
 signoff: export SIGNOFF_RECORD = --record
 signoff:
 	@test -z "$$(git status --porcelain)" || { echo "make signoff needs a clean checkout: commit or remove the changes first"; exit 1; }
-	rm -rf $(BUILD)/voq_port $(BUILD)/hihi_voq
+	rm -rf $(BUILD)/voq_port $(BUILD)/hihi_voq $(BUILD)/eco $(BUILD)/voq_port_eco $(BUILD)/hihi_voq_eco
 	@echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"
 	$(call run_steps,,$(SIGNOFF_STEPS),$(SIGNOFF_STEP_SECONDS))
 
-# the release bars on both levels, side by side, after make signoff and on its databases. the target
-# fails unless both end on SIGNOFF PASS.
-RELEASE_LEVELS := voq_port hihi_voq
-
-.PHONY: release
-release: views
+# the release bars on both levels, side by side, after make signoff and on its databases. a release
+# fails unless both end on SIGNOFF PASS. release 1.2 is the eco levels, release 1.1 the frozen ones.
+define release_runs
 	mkdir -p $(BUILD)/signoff
-	for level in $(RELEASE_LEVELS); do \
+	for level in $(1); do \
 		rm -rf $(BUILD)/signoff/release-$$level; \
 		signoff run signoff/$$level.toml --release --out $(BUILD)/signoff/release-$$level > $(BUILD)/signoff/release-$$level.log 2>&1 & \
 	done; \
 	wait
-	for level in $(RELEASE_LEVELS); do tail -n 1 $(BUILD)/signoff/release-$$level.log; done
-	for level in $(RELEASE_LEVELS); do tail -n 1 $(BUILD)/signoff/release-$$level.log | grep -q '^SIGNOFF PASS' || exit 1; done
+	for level in $(1); do tail -n 1 $(BUILD)/signoff/release-$$level.log; done
+	for level in $(1); do tail -n 1 $(BUILD)/signoff/release-$$level.log | grep -q '^SIGNOFF PASS' || exit 1; done
+endef
+
+.PHONY: release release-1.1 views-eco
+
+views-eco:
+	$(MAKE) --no-print-directory views VIEWS=$(BUILD)/views_eco PORT_BUILD=$(ECO_PORT) TOP_BUILD=$(ECO_TOP)
+
+release: views-eco
+	$(call release_runs,voq_port_eco hihi_voq_eco)
+
+release-1.1: views
+	$(call release_runs,voq_port hihi_voq)

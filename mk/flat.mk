@@ -28,13 +28,15 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 
 layout-figures: $(addprefix layout-figures-,$(FIGURES_LEVELS))
 
-# the top times its partitions by their slow view, as its sign-off does
-layout-figures-hihi_voq: export FIGURES_LIBERTY = $(PORT_BUILD)/abstract/voq_port_slow.lib
+# _eco reads the eco levels' databases. the top times its partitions by their slow view, as its
+# sign-off does.
+FIGURES_SUFFIX ?=
+layout-figures-hihi_voq: export FIGURES_LIBERTY = $(PORT_BUILD)$(FIGURES_SUFFIX)/abstract/voq_port_slow.lib
 
 $(addprefix layout-figures-,$(FIGURES_LEVELS)): layout-figures-%:
 	mkdir -p $(FLAT_BUILD)
 	rm -f $(FLAT_BUILD)/figures_$*.txt
-	FIGURES_DB=$(BUILD)/$*/final.odb FIGURES_OUT=$(FLAT_BUILD)/figures_$*.txt \
+	FIGURES_DB=$(BUILD)/$*$(FIGURES_SUFFIX)/final.odb FIGURES_OUT=$(FLAT_BUILD)/figures_$*.txt \
 		$(OPENROAD) scripts/layout_figures.tcl > $(FLAT_BUILD)/figures_$*.log 2>&1 \
 		|| { tail -n 3 $(FLAT_BUILD)/figures_$*.log; exit 1; }
 	cat $(FLAT_BUILD)/figures_$*.txt

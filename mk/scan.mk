@@ -2,6 +2,8 @@ SCAN_LEVELS := voq_port hihi_voq
 SCAN_STAGE ?= place
 SCAN_MOST_FLOPS := 450
 SCAN_BUILD ?= $(BUILD)/scan_shift
+# _eco shifts the chains of the eco levels, whose databases lie beside those of release 1.1
+SCAN_SUFFIX ?=
 
 # SCAN_NETLIST can name a modified copy of the netlist that the level's stage database gives, and
 # SCAN_PORT_NETLIST one of the partition netlist that the top links as voq_port
@@ -27,7 +29,7 @@ $(SCAN_BUILD)/cells.v: $(SCAN_LIBERTY)
 # in folder 3 for the top
 define scan_trace
 	mkdir -p $(2)
-	set -o pipefail; SCAN_DB=$(BUILD)/$(1)/$(SCAN_STAGE).odb SCAN_DIR=$(2) SCAN_PARTITION=$(3) \
+	set -o pipefail; SCAN_DB=$(BUILD)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).odb SCAN_DIR=$(2) SCAN_PARTITION=$(3) \
 		openroad -threads 4 -no_init -no_splash -exit scripts/scan_shift.tcl 2>&1 | tee $(2)/chains.log
 endef
 

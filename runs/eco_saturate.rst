@@ -1,0 +1,71 @@
+Release 1.2 eco: saturating error counters
+==========================================
+
+Release 1.2 changes one behaviour of release 1.1: the five error counters
+(``GNT_CRC_ERRORS`` of the top, ``BEATS_DROPPED``, ``HEADERS_DROPPED``,
+``GRANTS_IGNORED`` and ``RESYNCS`` of each port) hold at 0xFFFF instead of
+wrapping, as the interface specification's register map gives it. The change
+is made as an eco on the signed-off databases of release 1.1. The committed
+``rtl/`` and ``tb/`` stay the frozen design, and ``eco/rtl.patch`` and
+``eco/tb.patch`` are applied by ``make eco-src`` to a copy under
+``build/eco/src``, from which the eco levels are synthesized and tested.
+
+Plan
+----
+
+Every register of the netlist is a scan flop with only ``QN``, which carries
+the inverted value. The eco stage (``flow/eco/saturate.tcl``) finds each
+counter's 16 registers by name, walks the fan-in of their ``D`` pins back to
+registers and ports, and takes as the counter's increment logic the cells in
+between. The event register's ``QN`` enters that logic at a few pins, directly
+or behind buffers that may also serve other logic. Those pins move to a gated
+event,
+
+    event_n' = event_n | (saturated & clear_n)
+
+so a counter at 0xFFFF sees no event unless the clearing write of that cycle
+loads it, and reset keeps its own path. The stage stops if any cell that the
+moved pins reach drives anything but the counter's own logic and registers.
+
+The cells, all LVT and none of the ``xp`` drives that the flow bars:
+
+========================= =========================================== ===== ======
+part                      cells                                       cells nets
+========================= =========================================== ===== ======
+all ones, per counter     4 ``OR4x1`` over the 16 ``QN``, 1 ``OR4x1``   5
+saturated, per counter    1 ``INVx1``                                     1
+gated event, per counter  1 ``AO21x1``                                    1
+top clear decode          2 ``AND4x1``, ``NOR3x1``, ``AND4x1``,           5
+                          ``INVx1`` over the word offset, the pending
+                          top access and the write flag
+========================= =========================================== ===== ======
+
+Planned before the run, from the netlist of release 1.1:
+
+========================== ============ ================================================
+level                      cells added  nets added or rewired
+========================== ============ ================================================
+``voq_port``               28           100: 7 new per counter, and per counter the 16
+                                        register outputs, the clear register's and the
+                                        event register's output
+``hihi_voq``               12           42: 12 new, the 10 word offset outputs, the
+                                        pending and write flags, the 16 register
+                                        outputs, the event register's output and the
+                                        buffer behind it, which also feeds the
+                                        interrupt status and keeps that load
+========================== ============ ================================================
+
+No cell of release 1.1 is removed, moved or resized: every existing cell is
+locked while the legalizer places the new ones, and fill is taken out only
+within 1 um of the new cells and placed again after routing. Only the nets
+above lose their wires before the incremental global and detailed route; the
+detailed router can still rip up and repair a neighbour where a new wire
+crosses it. The sign-off configurations ``signoff/voq_port_eco.toml`` and
+``signoff/hihi_voq_eco.toml`` keep ports, pins, pin order, outline, clock tree
+and placement of release 1.1 under ``[frozen]``, and set goals of no cell
+removed or moved, at most the planned cells added, and the planned nets plus
+10% for that repair of neighbours.
+
+A counter's longest path gains the all-ones tree and the gated event ahead of
+the increment logic, about 80 ps at SS, against at least 370 ps of slack on
+those endpoints in release 1.1.

@@ -507,6 +507,79 @@ most e. After a chip reset the window answers ERROR from the slave's reset at
 R0 + 2 to R + 6, so c is at most R0 + 3, which is e, or at least R + 9, which is
 r + 6. The top never sends a read that the core reset could meet.
 
+Release 1.2: saturating counters
+--------------------------------
+
+Release 1.2 is tested by the bench of ``eco/tb.patch``, applied with the RTL
+patch to a copy of the tree (``make eco-src``), and run by the eco levels'
+sign-off configurations with the same twelve runs. The patch was written from
+the interface specification's register map without the RTL patch in view.
+
+The port model now holds ``BEATS_DROPPED``, ``HEADERS_DROPPED``,
+``GRANTS_IGNORED`` and ``RESYNCS`` at 0xFFFF and lets ``CELLS_IN`` and
+``CELLS_OUT`` wrap, and the top model holds ``GNT_CRC_ERRORS``. Continuous
+resync entries across a reset showed two faults of the frozen model, which
+the patch mends: it dropped clear entries already sent before a soft reset,
+and it expected clears that the chip reset loses.
+
+The sign-off design check allows at most twelve runs, so the new test
+``counter_limits`` runs at the end of ``test=registers`` and replaces that
+run's former count past 32,768. It has three segments: from the start, after
+a soft reset and after a chip reset. In each segment every port drives one
+kind of event, and the kind moves to another port in the next segment, so
+every port meets every counter.
+
+========= ===================================== ========================================== ===============
+kind      counters                              events                                     rate
+========= ===================================== ========================================== ===============
+0         ``BEATS_DROPPED``, ``GRANTS_IGNORED`` a beat without ``line_sop``, an ignored    one per edge
+                                                grant entry (queue 32)
+1         ``HEADERS_DROPPED``, ``RESYNCS``      a bad header with its second beat, a       one per two
+                                                resync entry in every grant word           edges, one per
+                                                                                           edge
+2         ``CELLS_IN``, ``CELLS_OUT``           exactly 0xFFFF cells to the port's own     one per two
+                                                queue, then one more                       edges
+all       ``GNT_CRC_ERRORS``, every             a bad CRC on every grant word for 65,735   one per edge
+          ``RESYNCS``                           edges
+========= ===================================== ========================================== ===============
+
+The counters are read on the way up and past 32,768, at 0xFFFF once held by
+further events (kind 0 for about 65,000 edges), and at the wrap of the traffic
+counters, 0xFFFF and then 0 after one more cell. A clear at 0xFFFF must read 0
+without an event at the clearing edge and 1 with one, on several ports for
+kinds 0 and 1, and for ``GNT_CRC_ERRORS`` without an event in the first
+segment and with one in the last. Ports 0 to 2 are soft reset while their
+events go on: the window answers ERROR at B + 5 and OKAY with 0 at B + 7, the
+first access that the specification allows, and the other ports and
+``GNT_CRC_ERRORS`` still read 0xFFFF. The chip reset is taken under all
+events: ``GNT_CRC_ERRORS`` reads 0 at R + 1, and port 0 answers ERROR at R + 4
+and OKAY with 0 at R + 7. The segments take about 595,000 edges, and
+``test=registers`` now takes 26 s where it took 4.4 s.
+
+The new checks were seen to fail on the frozen RTL (``registers`` and
+``counter_limits`` read 0xFE90 and 0xFE70 where 0xFFFF is due, and the other
+ten runs pass) and on four faulty copies of it, each caught: every counter
+saturating, the traffic counters too; a clear at 0xFFFF that loses the event
+at its edge (reads 0 for 1); the port counters saturating and
+``GNT_CRC_ERRORS`` still wrapping; and a limit of 0xFFFE.
+
+Not covered by ``counter_limits``:
+
+- port 0 cleared at 0xFFFF with an event at the clearing edge (only without
+  one), so a fault there in ``u_port0`` alone would pass;
+- a clear without an event of ``HEADERS_DROPPED`` and ``RESYNCS`` after the
+  soft reset, and any clear of ``CELLS_IN`` and ``CELLS_OUT`` at 0xFFFF;
+- the saturated port counters right after the chip reset, which are read
+  later and against the model only (the read at R + 7 is port 0's
+  ``CELLS_IN``);
+- ``RESYNCS`` driven to its limit by resync entries on kind 1 ports only, and
+  by bad CRCs on every port;
+- every counter on every port after every reset, which would take the bench
+  well past its time.
+
+The specification does not say what ``req_word`` carries while the top is in
+chip reset. The model follows the RTL there.
+
 Misses
 ------
 

@@ -86,3 +86,13 @@ $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.spef &: $(ECO_TOP)/sa
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PORT)/final.gds $(KIT_GDS)
 	$(call stream_gds,hihi_voq,$<,$@,$(ECO_PORT)/final.gds $(KIT_GDS),$(KIT_LEFS) $(ECO_PORT)/abstract/voq_port.lef)
+
+# pictures of both eco levels, the new cells drawn larger in their own colour
+.PHONY: picture-eco
+picture-eco: $(ECO_PORT)/final.png $(ECO_TOP)/final.png
+
+$(ECO_PORT)/final.png: $(ECO_PORT)/final.def flow/lib/picture.py
+	PICTURE_MARK=eco_ PICTURE_MARK_HALO=1.5 $(PYTHON_EXE) flow/lib/picture.py $< $@
+
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/lib/picture.py
+	PICTURE_MARK=eco_ PICTURE_MARK_HALO=4 $(PYTHON_EXE) flow/lib/picture.py $< $@ $(abspath $(ECO_PORT)/abstract/voq_port.lef)

@@ -187,8 +187,9 @@ and ran ``signoff run --release`` on both levels side by side::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS hihi_voq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The partition's took 10 min 42 s and the top's 41 min 50 s. Commit a424cd6
-carries the annotated tag ``v1.1``.
+The partition's took 10 min 42 s and the top's 41 min 50 s. Release 1.1 is
+commit a424cd6. The tag ``v1.1`` is applied to it where the repository takes
+tags; the repository as it lands holds the branch main alone.
 
 Whole-GDS DRC
 -------------

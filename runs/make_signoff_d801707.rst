@@ -167,4 +167,5 @@ modes of both levels, the partition's port budgets and the pin tables. Then
     SIGNOFF PASS hihi_voq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the same figures as the recorded run. The partition's took 12 min and
-the top's 50 min. Commit d801707 carries the annotated tag ``v1.0``.
+the top's 50 min. Release 1.0 is commit d801707. The tag ``v1.0`` is applied to it where the
+repository takes tags; the repository as it lands holds the branch main alone.

@@ -15,6 +15,7 @@ options.lefdef_config.lef_files = lef_files
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.instance_property_name = 1
 placed = db.Layout()
 placed.read(def_file, options)
 top = placed.top_cell()
@@ -31,12 +32,20 @@ kinds = {
     "taps": ("#a0a0a0", "#a0a0a0", 1),
     "macros": ("#303030", "#707070", 2),
     "pins": ("#d02020", "#d02020", 1),
+    "marked": ("#d00090", "#d00090", 2),
 }
 layers = {kind: picture.layer(index, 0) for index, kind in enumerate(kinds)}
 sheet.shapes(layers["outline"]).insert(top.bbox())
 
+# cells whose instance name starts with PICTURE_MARK are drawn larger, so that an eco's cells show
+mark = os.environ.get("PICTURE_MARK", "")
+mark_halo = round(float(os.environ.get("PICTURE_MARK_HALO", "1.5")) / placed.dbu)
+
 for inst in top.each_inst():
     name = inst.cell.name
+    if mark and str(inst.property(1)).startswith(mark):
+        sheet.shapes(layers["marked"]).insert(inst.bbox().enlarged(mark_halo))
+        continue
     if name.startswith("VIA"):
         continue
     if inst.cell.bbox().width() > 5 / placed.dbu:

@@ -2,20 +2,30 @@
 
 Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASAP7 at 900 MHz. It takes 64-byte cells from eight 200 Gb/s line ports, stores each port's cells in a 256-cell buffer of its own, links them into one virtual output queue per fabric destination, requests them from the remote crossbar arbiter and sends one cell on the port's fabric lane for every grant. It is built as eight copies of one hardened partition, `voq_port` (instances `u_port0` to `u_port7`), under the top level `hihi_voq`. Each partition holds four `fakeram_256x128` and two `fakeregfile_128x64` macros. The pins, registers and cycle timing are given in the Hihi-VOQ interface specification, and the units, floorplan and budgets in the Hihi-VOQ specification.
 
-**Both levels are signed off and flat timing is met: `voq_port` and `hihi_voq` each end SIGNOFF PASS, and every one of the project's own checks passes,** in one whole `make signoff` from a clean checkout at 23ecb57 (2 h 38 min, 13 of 13 steps, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). Flat timing over the top and all eight partitions meets setup (+0.0184 ns at SS) and hold (+0.0120 ns at FF) in both modes, and every partition's registers lie within 12.1 ps of the top's at SS and FF. The partition's constraints now carry the transitions that the top's long wires deliver at its input pins, and time the line inputs and reset as late as the top delivers them (the budgets document, section "Input transitions of the partition"). Release 1.1 (tag `v1.1`) is built from that run and passed `signoff run --release` on both levels. The RTL is frozen (commit a0919f0) and the partition outline follows from it at 52.1% utilization. `NUM_QUEUES` is 30, the queue count whose partition synthesis comes nearest the 22,000 cells of the requirements (run record "Queue count at synthesis").
+**Both levels are signed off and flat timing is met: `voq_port` and `hihi_voq` each end SIGNOFF PASS, and every one of the project's own checks passes,** in one whole `make signoff` from a clean checkout at 23ecb57 (2 h 38 min, 13 of 13 steps, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). Flat timing over the top and all eight partitions meets setup (+0.0184 ns at SS) and hold (+0.0120 ns at FF) in both modes, and every partition's registers lie within 12.1 ps of the top's at SS and FF. The partition's constraints now carry the transitions that the top's long wires deliver at its input pins, and time the line inputs and reset as late as the top delivers them (the budgets document, section "Input transitions of the partition"). Release 1.1 (commit a424cd6) is built from that run and passed `signoff run --release` on both levels. The RTL is frozen (commit a0919f0) and the partition outline follows from it at 52.1% utilization. `NUM_QUEUES` is 30, the queue count whose partition synthesis comes nearest the 22,000 cells of the requirements (run record "Queue count at synthesis").
 
 ![voq_port after routing and fill](runs/voq_port_final.png)
 ![hihi_voq after routing and fill](runs/hihi_voq_final.png)
 
+## Releases
+
+Each release is named by its commit. The tags `v1.0` (d801707), `v1.1` (a424cd6) and `v1.2` are applied to those commits where the repository takes tags; the repository as it lands holds the branch main alone, without tags.
+
+## Release 1.2
+
+Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch` on a copy under build/eco/src, and the eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, with no cell of release 1.1 moved, removed or resized (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database, and goals from the eco's plan. Nothing changes at the pins.
+
+Status: on the release 1.1 databases the partition's eco level ended SIGNOFF PASS (29 checks: 28 cells added, 0 removed, 0 moved, 106 nets rerouted against a goal of 110); the top's sign-off, the whole `make signoff` from a clean checkout (running at 7cdfc53) and `make release` are not finished yet.
+
 ## Release 1.1
 
-Release 1.1 is commit a424cd6, tagged `v1.1`; it supersedes release 1.0. Its layouts come from `make signoff` on a clean checkout of 23ecb57, which ended with all 13 steps passed in 2 h 38 min: SIGNOFF PASS on `voq_port` and on `hihi_voq` (29 checks each) with both sign-off runs recorded, and every own check passed, flat timing included. Commit a424cd6 changes from 23ecb57 only the parser of the port budgets view, so every input of the flow and of the sign-off runs is the same at both commits; `make signoff` was not run again at a424cd6. `make release` at a424cd6 on those databases built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included, in 42 min (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). The views are built, not committed: `make signoff` and `make release` rebuild them from the tagged commit.
+Release 1.1 is commit a424cd6; it supersedes release 1.0 and is superseded by release 1.2. Its layouts come from `make signoff` on a clean checkout of 23ecb57, which ended with all 13 steps passed in 2 h 38 min: SIGNOFF PASS on `voq_port` and on `hihi_voq` (29 checks each) with both sign-off runs recorded, and every own check passed, flat timing included. Commit a424cd6 changes from 23ecb57 only the parser of the port budgets view, so every input of the flow and of the sign-off runs is the same at both commits; `make signoff` was not run again at a424cd6. `make release` at a424cd6 on those databases built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included, in 42 min (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). The views are built, not committed: `make signoff` and `make release-1.1` rebuild them from that commit.
 
 Open at release: DRC over the whole GDS is judged by the sign-off in its windows only; the deck's M6 to V9 rules over the whole top GDS and a clipped probe of its V0 to M5 rules found markers only in rules that stock blocks break too, and its FEOL rules were not run over a whole GDS (see Status).
 
 ## Release 1.0
 
-Release 1.0 is commit d801707, tagged `v1.0`, superseded by release 1.1. On a clean checkout of it, `make signoff` ended SIGNOFF PASS on `voq_port` (29 checks) and on `hihi_voq` (29 checks) with both sign-off runs recorded, in 3 h 10 min; `make release` on the same databases then built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included (run record "Whole make signoff from a clean checkout at d801707, the release run"). The views are built, not committed: `make signoff` and `make release` rebuild them from the tagged commit.
+Release 1.0 is commit d801707, superseded by release 1.1. On a clean checkout of it, `make signoff` ended SIGNOFF PASS on `voq_port` (29 checks) and on `hihi_voq` (29 checks) with both sign-off runs recorded, in 3 h 10 min; `make release` on the same databases then built every hand-off view with `make views` (GDS of both levels and of the top alone, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC of both modes, the partition's port budgets and the pin tables) and ran `signoff run --release` on both levels: SIGNOFF PASS, 30 checks each, the record check included (run record "Whole make signoff from a clean checkout at d801707, the release run"). The views are built, not committed: `make signoff` and `make release` rebuild them from that commit.
 
 Open at release 1.0, each then in `signoff/pending` or under Status (the first three are closed in release 1.1):
 - flat timing, setup at SS: -0.0048 ns (reset of `u_port0`) and -0.0026 ns (line input of `u_port1`), with hold met;
@@ -69,6 +79,7 @@ The locked cell counts (44,000 and 30,000) are the specification's ceiling, twic
 | step | what it does |
 |---|---|
 | `ci-signoff-hihi_voq`, `ci-signoff-voq_port` | `signoff run --only lock,design,bench,coverage,mutants` on each level, beside the other steps |
+| `ci-signoff-hihi_voq_eco`, `ci-signoff-voq_port_eco` | the same on the eco levels of release 1.2, on the patched copy of the RTL and testbench that `make eco-src` writes first |
 | `place-voq_port` | the partition's flow through global placement |
 | `early-voq_port` | `signoff run --early` on the placed partition |
 | `scan-shift-voq_port` | the scan shift simulation through every chain of the placed partition |
@@ -78,7 +89,7 @@ The locked cell counts (44,000 and 30,000) are the specification's ceiling, twic
 
 A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at a424cd6 with an empty HOME, `.ci/run` passed all nine steps in 610 s, beside the two sign-off runs of `make release` and two KLayout DRC runs; at 9665dad, alone, it took 473 s.
 
-`make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on `voq_port` beside the top's layout, then on `hihi_voq` beside the scan shift simulation of both levels on their routed netlists, and then the project's other checks: flat timing (`make flat-timing`), the layout figures (`make layout-figures`), the floorplan check and the four-state simulation. Both sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It takes two and a half to three hours and runs outside CI; two ran side by side on the machine's 15 cores and 47 GB, and the top's sign-off peaks above 11 GB. The release run at d801707 took 3 h 10 min beside another whole run (run record "Whole make signoff from a clean checkout at d801707, the release run"), and the run at 23ecb57, alone on the machine, 2 h 38 min (run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). `make release` then builds the views and runs `signoff run --release` on both levels side by side on the same databases; the record check of `--release` compares the figures that the `--record` run of `make signoff` wrote. `make views` writes the hand-off views of both levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
+`make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on each, then the eco stages of release 1.2 on the routed databases and the sign-off command on both eco levels, and the project's other checks on both releases: the scan shift simulation of every chain on the routed netlists, flat timing (`make flat-timing`, `make flat-timing-eco`), the layout figures, the floorplan check and the four-state simulation. Each sign-off run starts beside the next layout step. All four sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It runs outside CI, and the top's sign-off peaks above 11 GB. `make release` then builds the views of release 1.2 (`make views-eco`, into build/views_eco) and runs `signoff run --release` on both eco levels side by side; `make release-1.1` does the same for release 1.1 from build/views. The record check of `--release` compares the figures that the `--record` runs of `make signoff` wrote. `make views` writes the hand-off views of both frozen levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
 
 ## Tools
 
@@ -92,3 +103,4 @@ A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failur
 | Icarus Verilog | the four-state simulation and the scan shift simulation |
 | KLayout | GDS and layout pictures |
 | rumur | the Murphi models of `make model` |
+| GNU patch | the eco patches, applied to a copy of the RTL and testbench |

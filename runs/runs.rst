@@ -83,4 +83,10 @@ Release 1.1, make release           a424cd6  voq_port release      +0.037   0   
 Release 1.1, make release           a424cd6  hihi_voq release      +0.018   n/a       +0.012   0         0       SIGNOFF PASS, 30 passed
 Release 1.1, whole-GDS DRC M6-V9    a424cd6  hihi_voq DRC deck     n/a      n/a       n/a      n/a       0       2 stock via rules only
 Clipped DRC probe, V0 to M5         23ecb57  both     DRC deck     n/a      n/a       n/a      n/a       0       347 squares, stock rules only
+Eco trial on release 1.1 databases  none     voq_port eco stage    n/a      n/a       n/a      n/a       n/a     stopped: reset buffer shared
+Eco trial on release 1.1 databases  none     voq_port eco stage    +0.014   0         +0.013   0         0       28 cells, 100 nets
+Eco trial on release 1.1 databases  none     voq_port sign-off     +0.037   0         +0.013   0         0       goals FAIL, 106 nets rerouted
+Eco trial on release 1.1 databases  none     hihi_voq eco stage    n/a      n/a       n/a      n/a       n/a     stopped: CRC buffer shared
+Eco trial on release 1.1 databases  none     hihi_voq eco stage    +0.015   0         +0.012   0         0       12 cells, 42 nets
+Eco trial on release 1.1 databases  none     voq_port sign-off     +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

@@ -5,8 +5,22 @@ import sys
 import tomllib
 
 configuration_path, *sdc_paths = sys.argv[1:]
-with open(configuration_path, "rb") as stream:
-    entries = tomllib.load(stream)["timing"]["port"]
+
+
+# the port entries of a configuration and of the files it includes, in the order the command reads them
+def port_entries(path):
+    with open(path, "rb") as stream:
+        configuration = tomllib.load(stream)
+    included = configuration.get("include", [])
+    found = []
+    for name in [included] if isinstance(included, str) else included:
+        found += port_entries(name)
+    return found + configuration.get("timing", {}).get("port", [])
+
+
+entries = port_entries(configuration_path)
+if not entries:
+    sys.exit(f"{configuration_path}: no [[timing.port]] entry")
 
 delay_pattern = re.compile(
     r"^set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\](.*?)\[get_ports \{(\S+)\}\]$")

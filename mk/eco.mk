@@ -46,9 +46,19 @@ $(ECO_TOP)/synth.md5: $(ECO_SRC)/done $(SYNTH_LIB)/inputs.md5 flow/synth.tcl des
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.md5 $(SYNTH_LIB)/done
 	$(call eco_synth,hihi_voq,$(ECO_TOP),$(ECO_TOP_RTL),voq_port,$(ECO_PORT_RTL))
 
+# the top's reference for equivalence: release 1.1's synthesis with the fan-in of the changed
+# registers from the patched one, written in two sessions since each holds one netlist
+$(ECO_TOP)/reference.v: $(ECO_TOP)/synth.v $(TOP_BUILD)/synth.v $(TOP_VIEWS) flow/eco/reference.tcl flow/eco/saturate.tcl
+	REFERENCE_MODE=cone REFERENCE_CONE=$(ECO_TOP)/reference_cone.tcl REFERENCE_NETLIST=$(ECO_TOP)/synth.v \
+		$(OPENROAD) flow/eco/reference.tcl > $(ECO_TOP)/reference.log 2>&1 || { tail -n 5 $(ECO_TOP)/reference.log; exit 1; }
+	REFERENCE_MODE=apply REFERENCE_CONE=$(ECO_TOP)/reference_cone.tcl REFERENCE_NETLIST=$(TOP_BUILD)/synth.v \
+		REFERENCE_OUT=$@.tmp $(OPENROAD) flow/eco/reference.tcl >> $(ECO_TOP)/reference.log 2>&1 || { tail -n 5 $(ECO_TOP)/reference.log; exit 1; }
+	grep '^reference:' $(ECO_TOP)/reference.log
+	mv $@.tmp $@
+
 # the eco stages on the signed-off databases of release 1.1, eight threads for the router
 eco-voq_port: $(ECO_PORT)/synth.v $(ECO_PORT)/final.gds
-eco-hihi_voq: $(ECO_TOP)/synth.v $(ECO_TOP)/final.gds
+eco-hihi_voq: $(ECO_TOP)/reference.v $(ECO_TOP)/final.gds
 eco-abstract-voq_port: $(ECO_PORT)/abstract/voq_port.lef $(foreach corner,$(PORT_CORNERS),$(ECO_PORT)/abstract/voq_port_$(corner).lib)
 
 $(ECO_PORT)/saturate.md5: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_TIMING) flow/voq_port/session.tcl \

@@ -6,8 +6,11 @@ patience = 3
 top = "build/hihi_voq_eco"
 port = "build/voq_port_eco"
 
+# the reference is release 1.1's synthesis with the changed registers' fan-in from the synthesis of
+# the patched rtl (flow/eco/reference.tcl), since a whole resynthesis restructures the request crc,
+# whose rtl is unchanged, beyond what the equivalence check decides
 [files]
-synth = "$top/synth.v"
+synth = "$top/reference.v"
 odb = "$top/final.odb"
 gds = "$top/final.gds"
 

@@ -112,3 +112,43 @@ whole block. The worst paths through the new cells end on the counters'
 registers with 371 ps of setup slack at SS in the partition and 298 ps in
 the top. The partition's
 sign-off on the trial database then passed (29 checks).
+
+Equivalence of the top
+----------------------
+
+The top's sign-off on the trial database passed 29 checks and failed one::
+
+    ERROR equiv        5 of 6 items passed, 80 s
+            error registers: 1 of 610 registers' next states are undecided: u_req_framer.req_word[57]_reg
+
+``req_word[57]`` is bit 1 of the request word's CRC, an XOR over 32 of the
+entry register's bits, whose RTL the eco does not touch. The check compared
+the final netlist with a whole synthesis of the patched RTL, and that
+synthesis maps the top's logic differently from release 1.1 (30 ``XOR2`` and
+231 ``XNOR2`` against 21 and 237), and the check gave up on the two CRC
+trees at its bound of 50,000 conflicts. The miter that it
+left (``abc.rest.aig``, 188 AND nodes) was decided by ``yosys-abc`` with
+``&sat -C 5000000``, so the trees are equal, but the sign-off does not pass
+an undecided point.
+
+The top's reference is therefore written by ``flow/eco/reference.tcl`` from
+two netlists: release 1.1's synthesis, with the fan-in of the 16
+``GNT_CRC_ERRORS`` registers taken from the synthesis of the patched RTL (73
+cells) in place of the 54 cells that fed those registers alone. Every other
+register keeps the logic that release 1.1 synthesized from the same RTL. The
+partition's reference stays the whole synthesis of the patched RTL, which
+its check decides. On the trial database:
+
+================================================== ================================
+reference (``files.synth``)                        ``signoff --only equiv``
+================================================== ================================
+whole synthesis of the patched RTL                 ERROR, 1 register undecided
+release 1.1's synthesis, unchanged                 FAIL, the 16 ``GNT_CRC_ERRORS``
+                                                   registers differ
+release 1.1's synthesis with the patched fan-in    PASS, 6 of 6
+================================================== ================================
+
+``size``, ``structure`` and ``gatesim`` also passed on that reference
+(2,299 cells, 24 of 24 simulations). The LEF comparison in front of the top's
+stage (``cmp``) was seen to stop on a copy of the partition's abstract with
+the clock pin moved from M4 to M5 (``differ: byte 251, line 16``).

@@ -89,4 +89,6 @@ Eco trial on release 1.1 databases  none     voq_port sign-off     +0.037   0   
 Eco trial on release 1.1 databases  none     hihi_voq eco stage    n/a      n/a       n/a      n/a       n/a     stopped: CRC buffer shared
 Eco trial on release 1.1 databases  none     hihi_voq eco stage    +0.015   0         +0.012   0         0       12 cells, 42 nets
 Eco trial on release 1.1 databases  none     voq_port sign-off     +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
+Eco trial on release 1.1 databases  7cdfc53  hihi_voq sign-off     +0.016   n/a       +0.010   0         0       equiv ERROR, 1 undecided
+Eco top reference, equiv only       fb883c3  hihi_voq sign-off     n/a      n/a       n/a      n/a       n/a     equiv PASS, 6 of 6
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

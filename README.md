@@ -15,7 +15,7 @@ Each release is named by its commit. The tags `v1.0` (d801707), `v1.1` (a424cd6)
 
 Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch` on a copy under build/eco/src, and the eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, with no cell of release 1.1 moved, removed or resized (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database, and goals from the eco's plan. Nothing changes at the pins.
 
-Status: on the release 1.1 databases the partition's eco level ended SIGNOFF PASS (29 checks: 28 cells added, 0 removed, 0 moved, 106 nets rerouted against a goal of 110); the top's sign-off, the whole `make signoff` from a clean checkout (running at 7cdfc53) and `make release` are not finished yet.
+Status: on the release 1.1 databases the partition's eco level ended SIGNOFF PASS (29 checks: 28 cells added, 0 removed, 0 moved, 106 nets rerouted against a goal of 110). The top's eco level passed 29 checks there and its equivalence was undecided on one register of the unchanged request CRC against a whole resynthesis; with the reference of fb883c3 (release 1.1's synthesis with the changed registers' fan-in from the patched one) `equiv`, `size`, `structure` and `gatesim` pass. The whole `make signoff` from a clean checkout at fb883c3 and `make release` are running and not finished.
 
 ## Release 1.1
 

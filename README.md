@@ -35,7 +35,7 @@ Open at release 1.0, each then in `signoff/pending` or under Status (the first t
 
 ## Targets and results
 
-Layout, timing and sign-off figures come from the whole run at 23ecb57 (`make signoff` in a fresh clone, both sign-off runs with `--record` into `runs/signoff.csv`, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"), unless the run column names another. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at a424cd6 with an empty HOME. The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
+Layout, timing and sign-off figures come from the whole run at 23ecb57 (`make signoff` in a fresh clone, both sign-off runs with `--record` into `runs/signoff.csv`, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"), unless the run column names another. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at a424cd6 with an empty HOME (release 1.1) or at 856b18b (release 1.2). The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
 
 | target | source | required | measured | run |
 |---|---|---|---|---|
@@ -87,7 +87,7 @@ The locked cell counts (44,000 and 30,000) are the specification's ceiling, twic
 | `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 | `xcheck` | the four-state simulation: no control output unknown after reset |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at a424cd6 with an empty HOME, `.ci/run` passed all nine steps in 610 s, beside the two sign-off runs of `make release` and two KLayout DRC runs; at 9665dad, alone, it took 473 s.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at 856b18b with an empty HOME, `.ci/run` passed all eleven steps in 537 s (`ci: 11 passed, 0 failed`), beside two whole `make signoff` runs; the eco levels' mutants took 500 s and 362 s of it. At a424cd6 the nine steps of release 1.1 took 610 s.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on each, then the eco stages of release 1.2 on the routed databases and the sign-off command on both eco levels, and the project's other checks on both releases: the scan shift simulation of every chain on the routed netlists, flat timing (`make flat-timing`, `make flat-timing-eco`), the layout figures, the floorplan check and the four-state simulation. Each sign-off run starts beside the next layout step. All four sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It runs outside CI, and the top's sign-off peaks above 11 GB. `make release` then builds the views of release 1.2 (`make views-eco`, into build/views_eco) and runs `signoff run --release` on both eco levels side by side; `make release-1.1` does the same for release 1.1 from build/views. The record check of `--release` compares the figures that the `--record` runs of `make signoff` wrote. `make views` writes the hand-off views of both frozen levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
 

@@ -11,7 +11,9 @@ run on the frozen RTL in "Partition at RTL freeze"; the top's routed runs are
 in "Top clock tree, routing and sign-off on the routed partition", flat
 timing in "Flat timing and layout figures", the power grid trial in "Top
 power grid: feed stacks and the VSS drop", and the clock balance, crossing
-drivers and eco stage of the top in "Top timing closure".
+drivers and eco stage of the top in "Top timing closure". The eco of release 1.2 is in "Release 1.2 eco: saturating error
+counters", and its whole run in "Whole make signoff at 7cdfc53, the first with
+the release 1.2 eco".
 Sign-off rows give the sign-off command's own figures (extracted parasitics,
 both corners); DRC counts the rules broken beyond those that stock blocks
 break.
@@ -91,4 +93,12 @@ Eco trial on release 1.1 databases  none     hihi_voq eco stage    +0.015   0   
 Eco trial on release 1.1 databases  none     voq_port sign-off     +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
 Eco trial on release 1.1 databases  7cdfc53  hihi_voq sign-off     +0.016   n/a       +0.010   0         0       equiv ERROR, 1 undecided
 Eco top reference, equiv only       fb883c3  hihi_voq sign-off     n/a      n/a       n/a      n/a       n/a     equiv PASS, 6 of 6
+make signoff with the eco           7cdfc53  voq_port sign-off     +0.037   0         +0.013   0         0       4,184 / 18,672 (56.0%), PASS
+make signoff with the eco           7cdfc53  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
+make signoff with the eco           7cdfc53  voq_port eco stage    n/a      n/a       n/a      n/a       0       28 cells, 100 nets, 0 moved
+make signoff with the eco           7cdfc53  voq_port eco sign-off +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
+make signoff with the eco           7cdfc53  hihi_voq eco stage    n/a      n/a       n/a      n/a       0       12 cells, 42 nets, 0 moved
+make signoff with the eco           7cdfc53  both     flat timing  +0.018   0         +0.012   n/a       n/a     20 of 22 steps
+Eco top on the 7cdfc53 databases    299b397  hihi_voq eco sign-off +0.016   n/a       +0.010   0         0       1,604 / 209,486 (74.7%), PASS
+Eco top on the 7cdfc53 databases    299b397  both     eco flat     +0.016   0         +0.010   n/a       n/a     PASS, 0 unconstrained
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

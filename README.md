@@ -2,7 +2,7 @@
 
 Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASAP7 at 900 MHz. It takes 64-byte cells from eight 200 Gb/s line ports, stores each port's cells in a 256-cell buffer of its own, links them into one virtual output queue per fabric destination, requests them from the remote crossbar arbiter and sends one cell on the port's fabric lane for every grant. It is built as eight copies of one hardened partition, `voq_port` (instances `u_port0` to `u_port7`), under the top level `hihi_voq`. Each partition holds four `fakeram_256x128` and two `fakeregfile_128x64` macros. The pins, registers and cycle timing are given in the Hihi-VOQ interface specification, and the units, floorplan and budgets in the Hihi-VOQ specification.
 
-**Both levels are signed off and flat timing is met: `voq_port` and `hihi_voq` each end SIGNOFF PASS, and every one of the project's own checks passes,** in one whole `make signoff` from a clean checkout at 23ecb57 (2 h 38 min, 13 of 13 steps, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). Flat timing over the top and all eight partitions meets setup (+0.0184 ns at SS) and hold (+0.0120 ns at FF) in both modes, and every partition's registers lie within 12.1 ps of the top's at SS and FF. The partition's constraints now carry the transitions that the top's long wires deliver at its input pins, and time the line inputs and reset as late as the top delivers them (the budgets document, section "Input transitions of the partition"). Release 1.1 (commit a424cd6) is built from that run and passed `signoff run --release` on both levels. The RTL is frozen (commit a0919f0) and the partition outline follows from it at 52.1% utilization. `NUM_QUEUES` is 30, the queue count whose partition synthesis comes nearest the 22,000 cells of the requirements (run record "Queue count at synthesis").
+**Release 1.2 (saturating error counters, an eco on release 1.1) is signed off at both eco levels, `voq_port_eco` and `hihi_voq_eco`, with flat timing met; see "Release 1.2" for the runs and what is open.** Release 1.1 was signed off the same way: **both levels end SIGNOFF PASS, and every one of the project's own checks passes,** in one whole `make signoff` from a clean checkout at 23ecb57 (2 h 38 min, 13 of 13 steps, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"). Flat timing over the top and all eight partitions meets setup (+0.0184 ns at SS) and hold (+0.0120 ns at FF) in both modes, and every partition's registers lie within 12.1 ps of the top's at SS and FF. The partition's constraints now carry the transitions that the top's long wires deliver at its input pins, and time the line inputs and reset as late as the top delivers them (the budgets document, section "Input transitions of the partition"). Release 1.1 (commit a424cd6) is built from that run and passed `signoff run --release` on both levels. The RTL is frozen (commit a0919f0) and the partition outline follows from it at 52.1% utilization. `NUM_QUEUES` is 30, the queue count whose partition synthesis comes nearest the 22,000 cells of the requirements (run record "Queue count at synthesis").
 
 ![voq_port after routing and fill](runs/voq_port_final.png)
 ![hihi_voq after routing and fill](runs/hihi_voq_final.png)
@@ -13,9 +13,21 @@ Each release is named by its commit. The tags `v1.0` (d801707), `v1.1` (a424cd6)
 
 ## Release 1.2
 
-Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch` on a copy under build/eco/src, and the eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, with no cell of release 1.1 moved, removed or resized (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database, and goals from the eco's plan. Nothing changes at the pins.
+Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, so `make` still rebuilds release 1.1, and the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy under build/eco/src. The eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, and move, remove or resize no cell of release 1.1 (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database (ports, pins, pin order, outline, clock tree and placement kept) and goals from the eco's plan. Nothing changes at the pins: the LEF views, pin tables, port budgets and constraints of release 1.2 equal release 1.1's.
 
-Status: on the release 1.1 databases the partition's eco level ended SIGNOFF PASS (29 checks: 28 cells added, 0 removed, 0 moved, 106 nets rerouted against a goal of 110). The top's eco level passed 29 checks there and its equivalence was undecided on one register of the unchanged request CRC against a whole resynthesis; with the reference of fb883c3 (release 1.1's synthesis with the changed registers' fan-in from the patched one) `equiv`, `size`, `structure` and `gatesim` pass. The whole `make signoff` from a clean checkout at fb883c3 and `make release` are running and not finished.
+Release 1.2's databases come from `make signoff` in a clean clone of 7cdfc53 (run record "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"), which passed 20 of its 22 steps: both frozen levels and the eco partition SIGNOFF PASS, both eco stages, the chains of both releases, the frozen flat timing and the other own checks. Its eco top sign-off compared with a whole resynthesis that leaves one CRC register undecided, and was stopped; commit fb883c3 gives that sign-off a reference that decides it, and changes nothing else that the layouts or the other runs read. On the same databases, in a clone of 299b397 (fb883c3 with records, the eco picture rule and the port budgets view's parser for the split configurations), the eco top then ended SIGNOFF PASS with 30 checks (`levels` included), flat timing of the eco levels passed, and `make release` built the views of release 1.2; its `signoff run --release` on both eco levels had not ended when this was written, so release 1.2 is not yet named by a commit. A second whole `make signoff`, in a clean clone of fb883c3, had passed its first 8 steps and was running.
+
+| level | release 1.1 | release 1.2 | frozen figures against the plan |
+|---|---|---|---|
+| `voq_port` | SIGNOFF PASS, 29 checks (rebuilt at 7cdfc53) | SIGNOFF PASS, 29 checks | 28 cells added (plan 28), 0 removed, 0 moved, 0 resized, 106 nets rerouted (plan 100, goal 110) |
+| `hihi_voq` | SIGNOFF PASS, 29 checks (rebuilt at 7cdfc53) | SIGNOFF PASS, 30 checks | 12 cells added (plan 12), 0 removed, 0 moved, 0 resized, 42 nets rerouted (plan 42, goal 46) |
+
+Flat timing over the eco top and all eight eco partitions (`make flat-timing-eco` at 299b397) meets setup and hold in both modes at SS and FF with no unconstrained endpoint: `func` setup +0.0163 ns at SS (the AHB-Lite address input to `u_ahb_slave.top_pending_reg`, +0.0184 ns in release 1.1, where new wires beside the path add coupling), hold +0.0103 ns at FF (+0.0120), `shift` setup +6.20 ns and hold +0.0103 ns, and every partition's registers within -9.1 to +11.9 ps of the top's at SS and -2.4 to +8.2 ps at FF.
+
+![voq_port of release 1.2, the eco cells drawn large in magenta](runs/voq_port_eco_final.png)
+![hihi_voq of release 1.2, the eco cells drawn large in magenta](runs/hihi_voq_eco_final.png)
+
+Open at release 1.2: DRC over the whole GDS, as for release 1.1 (see Status); the rebuilt top of release 1.1 differs from the recorded one in the flip of two cells and a few wires, because its detailed route did not repeat exactly, while its netlist and every sign-off figure are the same.
 
 ## Release 1.1
 
@@ -35,35 +47,38 @@ Open at release 1.0, each then in `signoff/pending` or under Status (the first t
 
 ## Targets and results
 
-Layout, timing and sign-off figures come from the whole run at 23ecb57 (`make signoff` in a fresh clone, both sign-off runs with `--record` into `runs/signoff.csv`, run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed"), unless the run column names another. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at a424cd6 with an empty HOME (release 1.1) or at 856b18b (release 1.2). The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
+The figures below are those of release 1.2. The partition's come from its eco level's sign-off in the whole run at 7cdfc53 (run record "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"), the top's from its eco level's sign-off on the databases of that run at 299b397, and flat timing from `make flat-timing-eco` on those two sign-off runs; the run column names each. Release 1.1's figures are in the run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed", and the run at 7cdfc53 reproduced them. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at 856b18b with an empty HOME. The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
 
 | target | source | required | measured | run |
 |---|---|---|---|---|
-| clock, `func` mode | requirements, limits | 1.111 ns at SS, 0.63 V, 100 C; setup and hold met | partition setup +0.037 ns, hold +0.013 ns; top setup +0.018 ns, hold +0.012 ns; flat setup +0.018 ns at SS, hold +0.012 ns at FF | run at 23ecb57 |
-| clock, `shift` mode | requirements, limits | 10 ns, setup and hold met | partition setup +6.10 ns, hold +0.013 ns; top setup +6.20 ns, hold +0.012 ns; flat setup +6.20 ns, hold +0.012 ns | run at 23ecb57 |
+| clock, `func` mode | requirements, limits | 1.111 ns at SS, 0.63 V, 100 C; setup and hold met | partition setup +0.037 ns, hold +0.013 ns; top setup +0.016 ns, hold +0.010 ns; flat setup +0.016 ns at SS, hold +0.010 ns at FF | eco partition at 7cdfc53, eco top and flat at 299b397 |
+| clock, `shift` mode | requirements, limits | 10 ns, setup and hold met | partition setup +6.10 ns, hold +0.013 ns; top setup +6.20 ns, hold +0.010 ns; flat setup +6.20 ns, hold +0.010 ns | as above |
 | clock uncertainty, derates | requirements, limits | 33 ps setup, 8 ps hold, 5% (10% on macros) | in both modes' constraints of both levels; the top adds 45 ps of setup and 12 ps of hold at the partitions' clock pins for the derate that the partition's views leave out | CI |
-| port budgets (line 400/450 ps, fabric 450 ps, request and grant 500 ps, AHB-Lite 610 ps) | requirements, limits | met at the die pins | top sign-off and flat timing: every die-pin path met (flat: AHB-Lite address +0.018 ns, odd ports' line inputs +0.040 ns) | run at 23ecb57 |
-| partition size | requirements | 22,000 cells (estimate) | 24,338 mapped cells, 22,119 logic cells by the sign-off's count | run at 23ecb57 |
-| top size, own cells | requirements | 15,000 cells (estimate) | 2,280 mapped cells with 610 flip-flops; 11,319 placed with port, crossing and repair buffers | run at 23ecb57 |
-| SLVT share | requirements | at most 28% of cells at each level | partition 1.8% (595 of 32,916), top 0.8% (96 of 11,319) | run at 23ecb57, layout figures |
-| partition layout | requirements, limits | routed on M1 to M6, DRC and LVS clean | DRC passed in the 40 of 196 windows that the sign-off draws, LVS 7 of 7, worst slew 0.270 ns | run at 23ecb57 |
-| top layout | requirements, limits | routed, DRC and LVS clean | DRC passed in 425 of 2124 windows, LVS 7 of 7, worst slew 0.284 ns | run at 23ecb57 |
-| partition outline | requirements | aspect 1:1 to 1.5:1, 52% utilization at RTL freeze | 138.024 x 139.84 um, aspect 1.01, 52.1% (cells with scan, taps and macros over the core, `make freeze-utilization`); 56.0% routed | partition at RTL freeze, run at 23ecb57 |
-| die | requirements | two rows of four partitions under a strip | 588.216 x 359.68 um (211,570 um2), 74.7% of the top's core used, fill aside | run at 23ecb57 |
-| PLL keep-out | requirements, limits | 45 x 45 um, 5 um halo, nothing inside | at x = 124.554 to 169.554 um on the north edge, nothing inside by the floorplan check | run at 23ecb57 |
-| routing layers | requirements, limits | partitions M1 to M6, top M7, power M8 and M9 | partition M2 to M6, top M2 to M7 (367 mm of its 637 mm on M7), grid M8 and M9 | run at 23ecb57 |
+| port budgets (line 400/450 ps, fabric 450 ps, request and grant 500 ps, AHB-Lite 610 ps) | requirements, limits | met at the die pins | top sign-off and flat timing: every die-pin path met (flat: AHB-Lite address +0.016 ns, odd ports' line inputs +0.039 ns) | eco top and flat at 299b397 |
+| partition size | requirements | 22,000 cells (estimate) | 24,554 mapped cells in the synthesis of the patched RTL, 22,328 logic cells by the sign-off's count; 24,338 in release 1.1 | eco partition at 7cdfc53 |
+| top size, own cells | requirements | 15,000 cells (estimate) | 2,299 mapped cells with 610 flip-flops in the eco top's reference; 11,331 placed with port, crossing and repair buffers | eco top at 299b397 |
+| SLVT share | requirements | at most 28% of cells at each level | partition 1.8% (595 of 32,944), top 0.8% (96 of 11,331) | layout figures of the eco levels at 7cdfc53 |
+| partition layout | requirements, limits | routed on M1 to M6, DRC and LVS clean | DRC passed in the 40 of 196 windows that the sign-off draws, LVS 7 of 7, worst slew 0.270 ns | eco partition at 7cdfc53 |
+| top layout | requirements, limits | routed, DRC and LVS clean | DRC passed in 425 of 2124 windows, LVS 7 of 7, worst slew 0.284 ns | eco top at 299b397 |
+| partition outline | requirements | aspect 1:1 to 1.5:1, 52% utilization at RTL freeze | 138.024 x 139.84 um, aspect 1.01, 52.1% (cells with scan, taps and macros over the core, `make freeze-utilization`); 56.0% routed | partition at RTL freeze, eco partition at 7cdfc53 |
+| die | requirements | two rows of four partitions under a strip | 588.216 x 359.68 um (211,570 um2), 74.7% of the top's core used, fill aside | eco top at 299b397 |
+| PLL keep-out | requirements, limits | 45 x 45 um, 5 um halo, nothing inside | at x = 124.554 to 169.554 um on the north edge, nothing inside by the floorplan check; the eco adds no cell there | run at 7cdfc53 |
+| routing layers | requirements, limits | partitions M1 to M6, top M7, power M8 and M9 | partition M2 to M6, top M2 to M7 (367 mm of its 638 mm on M7), grid M8 and M9 | eco levels at 7cdfc53 and 299b397 |
 | plain channels | requirements | at most 12 um | 8.04 um between columns, 6 um margins, 12 um row channel | specification |
-| scan chains | requirements | at most 500 flip-flops (450 planned), within one level | 98 chains: 12 of 354 or 355 flops in each partition, two of 305 in the top; all shifted in simulation on the routed netlists | run at 23ecb57 |
-| clock tree | specification | partitions' registers within 20 ps of the top's | -8.8 to +12.1 ps at SS; -2.2 to +8.1 ps at FF | run at 23ecb57, flat timing |
-| static IR drop | requirements, limits | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.777% on VDD and 0.309% on VSS; top 0.898% and 0.982%; together 1.68% and 1.29% | run at 23ecb57 |
-| line and lane fill, least-served port | requirements, limits | 100% | 100% and 100% | run at 23ecb57, bench |
-| grant to first beat | requirements, limits | at most 12 cycles, equal on every port, constant | 8 cycles, spread 0 | run at 23ecb57, bench |
-| testbench coverage | requirements | 90% of lines and branches | top 100% of lines (479) and branches (190), partition 100% (358, 151) | run at 23ecb57 |
-| mutants | requirements | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | run at 23ecb57 |
+| scan chains | requirements | at most 500 flip-flops (450 planned), within one level | 98 chains: 12 of 354 or 355 flops in each partition, two of 305 in the top; all shifted in simulation on the routed netlists of both eco levels | run at 7cdfc53 |
+| clock tree | specification | partitions' registers within 20 ps of the top's | -9.1 to +11.9 ps at SS; -2.4 to +8.2 ps at FF | flat at 299b397 |
+| static IR drop | requirements, limits | 2.5% per rail (0.8% partition, 1.7% top) | partition 0.777% on VDD and 0.309% on VSS; top 0.898% and 0.982%; together 1.68% and 1.29% | eco partition at 7cdfc53, eco top at 299b397 |
+| line and lane fill, least-served port | requirements, limits | 100% | 100% and 100% | eco levels, bench |
+| grant to first beat | requirements, limits | at most 12 cycles, equal on every port, constant | 8 cycles, spread 0 | eco levels, bench |
+| testbench coverage | requirements | 90% of lines and branches | top 100% of lines (483) and branches (194), partition 100% (359, 152), on the patched RTL | eco levels |
+| mutants | requirements | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both eco levels | eco levels |
+| eco footprint | release 1.2 plan | partition 28 cells on 100 nets, top 12 cells on 42 nets, no cell moved | partition 28 cells, 106 nets rerouted (goal 110), top 12 cells, 42 nets; 0 removed, moved or resized | eco partition at 7cdfc53, eco top at 299b397 |
 
 ## Status
 
-Closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; flat timing over the top and all eight partitions in both modes at SS and FF, setup, hold and the 20 ps clock balance between the levels; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels, with the partition's input transitions and late deliveries taken from flat timing of the release layout; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; `make views` for the hand-off views; the floorplan check; the four-state simulation; and the scan shift simulation of all 98 chains on the routed netlists.
+Release 1.2, closed: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals (the partition in the whole run at 7cdfc53, the top on its databases at 299b397); flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it. Open for release 1.2: `signoff run --release` on both eco levels, and the whole `make signoff` at fb883c3, which would show the eco top's sign-off passing inside one run; both were running.
+
+Release 1.1, closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; flat timing over the top and all eight partitions in both modes at SS and FF, setup, hold and the 20 ps clock balance between the levels; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels, with the partition's input transitions and late deliveries taken from flat timing of the release layout; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; `make views` for the hand-off views; the floorplan check; the four-state simulation; and the scan shift simulation of all 98 chains on the routed netlists.
 
 How flat timing was closed, in four attempts: the partition's minimum input delays from what the top guarantees, which took hold buffers off the line inputs; the strip registers balanced to the partitions' registers as flat timing measures them (-0.083 to -0.036 ns); 45 ps of setup uncertainty at the partitions' clock pins for the derate that the views leave out (-0.033 to -0.0048 ns, the release run at d801707); and, at 23ecb57, the transitions that the top's wires deliver at the partition's inputs (up to 295 ps, against the 30 ps of the `BUFx4` that the constraints drive them with), taken by the flow and the partition's timing views on the late edge, with the line inputs and reset timed as late as flat timing found them (+0.018 ns, every path through a partition pin at least +0.029 ns). The top's branch balance now also weighs the better corner's spread, which brought `u_port7` from +21.2 ps to +4.9 ps at FF.
 

@@ -119,5 +119,44 @@ the coupling of new wires beside them.
 The partition's and the top's LEF, both pin tables, the port budgets and the
 top's SDC views are byte for byte release 1.1's; the partition's ``func`` SDC
 view lists the same commands with two derates in another order.
-Its ``signoff run --release`` on both eco levels was still running when this
-record was written.
+Its ``signoff run --release`` on both eco levels ran side by side from 05:59
+to 06:47 UTC::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS voq_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hihi_voq_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.2 is commit 299b397, built from this run's databases as above. The
+tag ``v1.2`` is applied to it where the repository takes tags.
+
+The second whole run, at fb883c3
+--------------------------------
+
+``make signoff`` in a fresh clone of fb883c3 ran from 03:39:48 to 06:22:03
+UTC beside the run above and, from 05:13, beside the eco top's sign-off,
+flat timing and release runs of the clone of 299b397. It ended::
+
+    16 passed, 6 failed
+
+The first fourteen steps passed: release 1.1 was rebuilt, and this time the
+top's final DEF equals release 1.1's byte for byte, as the partition's does;
+both partitions' sign-off runs passed; the frozen flat timing passed with
+release 1.1's figures (+0.0184 ns, +0.0120 ns). Then the machine ran out of
+memory with five large sessions at once, and the kernel killed two of this
+run's processes::
+
+    Out of memory: Killed process 19003 (openroad.bin) total-vm:15141416kB, anon-rss:14121248kB
+    Out of memory: Killed process 18737 (python3) total-vm:15524256kB, anon-rss:9645456kB
+
+The first was the top's eco stage (``eco-hihi_voq`` failed after 1426 s, in
+its detailed route), the second the frozen top's sign-off
+(``signoff-hihi_voq`` failed after 1492 s, every check run by then passed).
+``signoff-hihi_voq_eco``, ``scan-shift-eco``, ``flat-timing-eco`` and
+``layout-figures-eco`` then failed for want of the eco top's database. The
+failures are the load that was put beside the run, not the design or the
+scripts; the eco top's database and the sign-off of both tops were built
+again in that clone, one session of each at a time.
+The eco top's stage, run again alone in that clone, and its sign-off were
+still running when this record was written; the frozen top's sign-off was
+not run again there, to keep the machine's memory for them.

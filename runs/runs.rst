@@ -101,4 +101,7 @@ make signoff with the eco           7cdfc53  hihi_voq eco stage    n/a      n/a 
 make signoff with the eco           7cdfc53  both     flat timing  +0.018   0         +0.012   n/a       n/a     20 of 22 steps
 Eco top on the 7cdfc53 databases    299b397  hihi_voq eco sign-off +0.016   n/a       +0.010   0         0       1,604 / 209,486 (74.7%), PASS
 Eco top on the 7cdfc53 databases    299b397  both     eco flat     +0.016   0         +0.010   n/a       n/a     PASS, 0 unconstrained
+Release 1.2, make release           299b397  voq_port release      +0.037   0         +0.013   0         0       SIGNOFF PASS, 30 passed
+Release 1.2, make release           299b397  hihi_voq release      +0.016   n/a       +0.010   0         0       SIGNOFF PASS, 31 passed
+make signoff, second eco run        fb883c3  both     flat timing  +0.018   0         +0.012   n/a       n/a     16 of 22 steps, out of memory
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

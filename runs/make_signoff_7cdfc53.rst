@@ -157,6 +157,19 @@ its detailed route), the second the frozen top's sign-off
 failures are the load that was put beside the run, not the design or the
 scripts; the eco top's database and the sign-off of both tops were built
 again in that clone, one session of each at a time.
-The eco top's stage, run again alone in that clone, and its sign-off were
-still running when this record was written; the frozen top's sign-off was
-not run again there, to keep the machine's memory for them.
+In that clone, ``make eco-hihi_voq`` then ran alone from 06:22 to 06:52 UTC
+(1780 s) and wrote the same 12 cells on 42 nets; its DEF equals the trial's on
+release 1.1's databases byte for byte. ``make signoff-hihi_voq_eco`` with
+``--record`` followed, from 06:52 to 07:20 UTC (1660 s)::
+
+    PASS  equiv        6 of 6 items passed, 35 s
+    PASS  frozen       6 of 6 items passed, 136 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS hihi_voq_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with the figures of the sign-off at 299b397 (setup +0.0163 ns, hold +0.0103
+ns, 11,331 cells, 42 nets rerouted). The frozen top's sign-off was started
+again beside the eco stage and stopped after 442 s, when memory ran short
+again, to keep it for the eco stage; its run at 7cdfc53 passed. The chains,
+flat timing and figures of the eco levels were not run again in this clone.

@@ -15,7 +15,7 @@ Each release is named by its commit. The tags `v1.0` (d801707), `v1.1` (a424cd6)
 
 Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, so `make` still rebuilds release 1.1, and the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy under build/eco/src. The eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, and move, remove or resize no cell of release 1.1 (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database (ports, pins, pin order, outline, clock tree and placement kept) and goals from the eco's plan. Nothing changes at the pins: the LEF views, pin tables, port budgets and constraints of release 1.2 equal release 1.1's.
 
-Release 1.2 is commit 299b397. Its databases come from `make signoff` in a clean clone of 7cdfc53 (run record "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"), which passed 20 of its 22 steps: both frozen levels and the eco partition SIGNOFF PASS, both eco stages, the chains of both releases, the frozen flat timing and the other own checks. Its eco top sign-off compared with a whole resynthesis that leaves one CRC register undecided, and was stopped; commit fb883c3 gives that sign-off a reference that decides it, and changes nothing else that the layouts or the other runs read. On the same databases, in a clone of 299b397 (fb883c3 with records, the eco picture rule and the port budgets view's parser for the split configurations), the eco top then ended SIGNOFF PASS with 30 checks (`levels` included), flat timing of the eco levels passed, and `make release` built the views of release 1.2 (build/views_eco) and ran `signoff run --release` on both eco levels: SIGNOFF PASS, 30 checks on `voq_port_eco` and 31 on `hihi_voq_eco`, the record check included, from 05:59 to 06:47 UTC. The views are built, not committed: `make signoff` and `make release` rebuild them from that commit. A second whole `make signoff`, in a clean clone of fb883c3, rebuilt release 1.1 exactly (the top's DEF too) and passed 16 of its 22 steps; six failed because the machine ran out of memory and killed its eco top stage and its frozen top sign-off, with everything that followed from them (see the run record).
+Release 1.2 is commit 299b397. Its databases come from `make signoff` in a clean clone of 7cdfc53 (run record "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"), which passed 20 of its 22 steps: both frozen levels and the eco partition SIGNOFF PASS, both eco stages, the chains of both releases, the frozen flat timing and the other own checks. Its eco top sign-off compared with a whole resynthesis that leaves one CRC register undecided, and was stopped; commit fb883c3 gives that sign-off a reference that decides it, and changes nothing else that the layouts or the other runs read. On the same databases, in a clone of 299b397 (fb883c3 with records, the eco picture rule and the port budgets view's parser for the split configurations), the eco top then ended SIGNOFF PASS with 30 checks (`levels` included), flat timing of the eco levels passed, and `make release` built the views of release 1.2 (build/views_eco) and ran `signoff run --release` on both eco levels: SIGNOFF PASS, 30 checks on `voq_port_eco` and 31 on `hihi_voq_eco`, the record check included, from 05:59 to 06:47 UTC. The views are built, not committed: `make signoff` and `make release` rebuild them from that commit. A second whole `make signoff`, in a clean clone of fb883c3, rebuilt release 1.1 exactly (the top's DEF too) and passed 16 of its 22 steps; six failed because the machine ran out of memory and killed its eco top stage and its frozen top sign-off, with everything that followed from them. Run again alone in that clone, the eco top stage wrote a database equal to the trial's on release 1.1, and its sign-off ended SIGNOFF PASS with 30 checks and the same figures (see the run record).
 
 | level | release 1.1 | release 1.2 | frozen figures against the plan |
 |---|---|---|---|
@@ -76,7 +76,7 @@ The figures below are those of release 1.2. The partition's come from its eco le
 
 ## Status
 
-Release 1.2, closed: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals (the partition in the whole run at 7cdfc53, the top on its databases at 299b397); flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it. Open for release 1.2: a whole `make signoff` in which every step passes. The run at 7cdfc53 passed 20 of 22 steps (its eco top sign-off compared with the old reference and was stopped), and the run at fb883c3 lost six steps to the machine's memory; the eco top's sign-off with the reference of fb883c3 passed on the databases of the first, outside the run. The eco top of release 1.2 stands on the top rebuilt at 7cdfc53, whose detailed route differs from release 1.1's in two flipped cells and a few wires, with the same netlist and sign-off figures.
+Release 1.2, closed: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals (the partition in the whole run at 7cdfc53, the top on its databases at 299b397); flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it. Open for release 1.2: a whole `make signoff` in which every step passes. The run at 7cdfc53 passed 20 of 22 steps (its eco top sign-off compared with the old reference and was stopped), and the run at fb883c3 lost six steps to the machine's memory; the eco top's sign-off with the reference of fb883c3 passed on the databases of both, outside the runs. The eco top of release 1.2 stands on the top rebuilt at 7cdfc53, whose detailed route differs from release 1.1's in two flipped cells and a few wires, with the same netlist and sign-off figures.
 
 Release 1.1, closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; flat timing over the top and all eight partitions in both modes at SS and FF, setup, hold and the 20 ps clock balance between the levels; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels, with the partition's input transitions and late deliveries taken from flat timing of the release layout; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; `make views` for the hand-off views; the floorplan check; the four-state simulation; and the scan shift simulation of all 98 chains on the routed netlists.
 

@@ -106,3 +106,27 @@ $(ECO_PORT)/final.png: $(ECO_PORT)/final.def flow/lib/picture.py
 
 $(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/lib/picture.py
 	PICTURE_MARK=eco_ PICTURE_MARK_HALO=4 $(PYTHON_EXE) flow/lib/picture.py $< $@ $(abspath $(ECO_PORT)/abstract/voq_port.lef)
+
+# drc of what each eco changed: the flow's deck on every changed place, before and after the eco.
+# the top's comparison leaves the partitions' contents out, which the partition's comparison covers.
+# V1.S.4 and M4.S.5 are listed, not failed: the router's two diagonal vias onto a cell's pins break
+# the first wherever a wire's end cap on them changes, and wire ends on adjacent M4 tracks that
+# overlap by less than 44 nm break the second, which the technology LEF does not give the router.
+# the frozen windows hold 109 and 332 markers of them.
+ECO_DRC := $(BUILD)/eco_drc
+ECO_DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+ECO_DRC_ALLOW := --allow V1.S.4 --allow M4.S.5
+.PHONY: eco-drc
+eco-drc: $(ECO_DRC)/voq_port/passed $(ECO_DRC)/hihi_voq/passed
+
+$(ECO_DRC)/voq_port/passed: $(PORT_BUILD)/final.gds $(ECO_PORT)/final.gds scripts/eco_drc.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_drc.py --frozen $(PORT_BUILD)/final.gds --eco $(ECO_PORT)/final.gds \
+		--top voq_port $(ECO_DRC_ALLOW) --deck $(ECO_DRC_DECK) --out $(@D)
+	touch $@
+
+$(ECO_DRC)/hihi_voq/passed: $(TOP_BUILD)/final.gds $(ECO_TOP)/final.gds scripts/eco_drc.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_drc.py --frozen $(TOP_BUILD)/final.gds --eco $(ECO_TOP)/final.gds \
+		--top hihi_voq --skip voq_port $(ECO_DRC_ALLOW) --deck $(ECO_DRC_DECK) --out $(@D)
+	touch $@

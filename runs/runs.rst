@@ -12,8 +12,8 @@ in "Top clock tree, routing and sign-off on the routed partition", flat
 timing in "Flat timing and layout figures", the power grid trial in "Top
 power grid: feed stacks and the VSS drop", and the clock balance, crossing
 drivers and eco stage of the top in "Top timing closure". The eco of release 1.2 is in "Release 1.2 eco: saturating error
-counters", and its whole run in "Whole make signoff at 7cdfc53, the first with
-the release 1.2 eco".
+counters", and its whole runs in "Whole make signoff at 7cdfc53, the first with
+the release 1.2 eco" and "Whole make signoff at 139d077, every step passed".
 Sign-off rows give the sign-off command's own figures (extracted parasitics,
 both corners); DRC counts the rules broken beyond those that stock blocks
 break.
@@ -104,4 +104,16 @@ Eco top on the 7cdfc53 databases    299b397  both     eco flat     +0.016   0   
 Release 1.2, make release           299b397  voq_port release      +0.037   0         +0.013   0         0       SIGNOFF PASS, 30 passed
 Release 1.2, make release           299b397  hihi_voq release      +0.016   n/a       +0.010   0         0       SIGNOFF PASS, 31 passed
 make signoff, second eco run        fb883c3  both     flat timing  +0.018   0         +0.012   n/a       n/a     16 of 22 steps, out of memory
+make signoff, every step passed     139d077  voq_port sign-off     +0.037   0         +0.013   0         0       4,184 / 18,672 (56.0%), PASS
+make signoff, every step passed     139d077  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
+make signoff, every step passed     139d077  voq_port eco stage    n/a      n/a       n/a      n/a       0       28 cells, 100 nets, 0 moved
+make signoff, every step passed     139d077  voq_port eco sign-off +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
+make signoff, every step passed     139d077  hihi_voq eco stage    n/a      n/a       n/a      n/a       0       12 cells, 42 nets, 0 moved
+make signoff, every step passed     139d077  hihi_voq eco sign-off +0.016   n/a       +0.010   0         0       1,604 / 209,486 (74.7%), PASS
+make signoff, every step passed     139d077  both     flat timing  +0.018   0         +0.012   n/a       n/a     PASS, 0 unconstrained
+make signoff, every step passed     139d077  both     eco flat     +0.016   0         +0.010   n/a       n/a     22 of 22 steps
+Release 1.2, make release           139d077  voq_port release      +0.037   0         +0.013   0         0       SIGNOFF PASS, 30 passed
+Release 1.2, make release           139d077  hihi_voq release      +0.016   n/a       +0.010   0         0       SIGNOFF PASS, 31 passed
+Eco DRC probe, by hand              d0e857f  voq_port DRC deck     n/a      n/a       n/a      n/a       0       1 window, 1 V1.S.4 listed
+Eco DRC probe, by hand              d0e857f  hihi_voq DRC deck     n/a      n/a       n/a      n/a       1 rule  FAIL: 2 M4.S.5 markers new
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

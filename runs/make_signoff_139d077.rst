@@ -136,16 +136,22 @@ lacks, by rule and by shape, fails it; the cut's edges give markers too, but
 the same on both sides. It fails as well on a missing layout, top cell, deck
 or report, on a deck that stops, and on two layouts that do not differ.
 
-It ran by hand, with the arguments of ``make eco-drc``, on this run's
-databases, beside the run:
+It ran by hand as ``scripts/eco_drc.py``, with the arguments of ``make
+eco-drc`` and the rules listed as below, on this run's databases: the
+partition's runs and the top's first run beside the whole run and ``make
+release``, the top's second after them, beside CI. The first partition run
+used the script before it had ``--allow`` and ran the two decks one after
+the other; the others used the script of d0e857f, which runs them side by
+side.
 
-========================== ========= =========== ========== ===================================
-layouts                    windows   area (um2)  wall time  result
-========================== ========= =========== ========== ===================================
-partition, frozen and eco  1         1,689.5     10 min     no new marker beyond one V1.S.4
-top, first run             1         4,172.4     94 min     FAIL: 2 new markers of M4.S.5
-top, with M4.S.5 listed     1         4,172.4     running    not finished at this commit
-========================== ========= =========== ========== ===================================
+================ ============== ======= ========== ========= ===============================
+run              rules listed   windows area (um2) wall time result
+================ ============== ======= ========== ========= ===============================
+partition, first none           1       1,689.5    18 min    FAIL: 1 new marker of V1.S.4
+partition        V1.S.4         1       1,689.5    10 min    pass, one V1.S.4 marker listed
+top, first       V1.S.4         1       4,172.4    94 min    FAIL: 2 new markers of M4.S.5
+top              V1.S.4, M4.S.5 1       4,172.4    71 min    pass, two M4.S.5 markers listed
+================ ============== ======= ========== ========= ===============================
 
 The first partition run compared every rule and failed with one new marker
 of V1.S.4 (corner spacing of two V1 cuts, one with a 5 nm M2 end cap and one
@@ -168,8 +174,8 @@ cuts (for example M1.W.1 29 and 29, V5.M6.AUX.2 17 and 17, WELL.GATE.EX.2
 The top's window, a box of 141 by 30 um in the north strip around the new
 cells of the CRC error counter (x = 41 to 89 um) and the nets that the eco
 rerouted, overlaps the northern 1.2 um of
-``u_port1`` and ``u_port3``; its cut is hierarchical, but the deck took five
-times the partition's time on the same rules. Its first run, with V1.S.4
+``u_port1`` and ``u_port3``; its cut is hierarchical, and the deck took seven to
+nine times the partition's time on it. Its first run, with V1.S.4
 listed, failed on two new markers of M4.S.5 (parallel run of two M4 wires on
 adjacent tracks, at least 44 nm), both edges of one place at (60.11, 311.74
 to 311.76) um, where two wire ends on adjacent tracks overlap by 1 nm. The
@@ -179,8 +185,9 @@ wire rules that the technology LEF does not give the router, which the
 sign-off lists among those that stock blocks break too, and the squares of
 the release 1.1 probe held 704 in the partition and 2,990 in the top.
 ``make eco-drc`` therefore lists M4.S.5 as well, and the top's probe ran
-again with both rules listed; that run had not finished when this record
-was written. Every other rule had the same
+again with both rules listed (16:30 to 17:42 UTC, beside the last ten minutes of ``make release``
+and then CI) and
+passed, listing the two M4.S.5 markers. Every other rule had the same
 markers in both cuts of the top (for example WELL.GATE.EX.1 101 and 101,
 V8.W.1 28 and 28).
 

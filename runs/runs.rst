@@ -116,4 +116,5 @@ Release 1.2, make release           139d077  voq_port release      +0.037   0   
 Release 1.2, make release           139d077  hihi_voq release      +0.016   n/a       +0.010   0         0       SIGNOFF PASS, 31 passed
 Eco DRC probe, by hand              d0e857f  voq_port DRC deck     n/a      n/a       n/a      n/a       0       1 window, 1 V1.S.4 listed
 Eco DRC probe, by hand              d0e857f  hihi_voq DRC deck     n/a      n/a       n/a      n/a       1 rule  FAIL: 2 M4.S.5 markers new
+Eco DRC probe, by hand              d0e857f  hihi_voq DRC deck     n/a      n/a       n/a      n/a       0       1 window, 2 M4.S.5 listed
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

@@ -27,7 +27,7 @@ Flat timing over the eco top and all eight eco partitions (`make flat-timing-eco
 ![voq_port of release 1.2, the eco cells drawn large in magenta](runs/voq_port_eco_final.png)
 ![hihi_voq of release 1.2, the eco cells drawn large in magenta](runs/hihi_voq_eco_final.png)
 
-Open at release 1.2: DRC over the whole GDS, as for release 1.1, and the eco DRC probe of the top, which found two new markers of M4.S.5, a rule that stock blocks break too (see Status); the top's detailed route is not always repeatable at eight threads (the run at 7cdfc53 flipped two cells of release 1.1; the run at 139d077 extracted release 1.1's count of wires), with the same netlist and sign-off figures either way.
+Open at release 1.2: DRC over the whole GDS, as for release 1.1 (see Status), where the eco DRC probe of the changed places found one new V1.S.4 marker in the partition and two new M4.S.5 markers in the top, both rules that stock blocks break too and that the probe lists rather than fails; the top's detailed route is not always repeatable at eight threads (the run at 7cdfc53 flipped two cells of release 1.1; the run at 139d077 extracted release 1.1's count of wires), with the same netlist and sign-off figures either way.
 
 ## Release 1.1
 
@@ -76,7 +76,7 @@ The figures below are those of release 1.2. They come from the whole `make signo
 
 ## Status
 
-Release 1.2, closed, with the figures of the whole run at 139d077, which passed all 22 steps: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals; both frozen levels SIGNOFF PASS again in the same run; flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it; `make release` with `signoff run --release` on both eco levels. Open for release 1.2: DRC over the whole GDS, as for release 1.1 (below), and the eco DRC probe of the top (`make eco-drc`, run by hand on the databases of the run at 139d077): the flow's deck on the places that the eco changed found two new markers of M4.S.5, a wire rule that the technology LEF does not give the router and that the frozen window breaks 332 times, and five such places gone; with V1.S.4 and M4.S.5 listed, its second run had not finished at this commit. The partition's probe passed with one new V1.S.4 marker listed (run record "Whole make signoff at 139d077, every step passed"). The top's detailed route is not always repeatable at eight threads: the run at 139d077 extracted release 1.1's 129,737 wires, the run at 7cdfc53 129,734 with two cells flipped, with the same netlist and sign-off figures in both.
+Release 1.2, closed, with the figures of the whole run at 139d077, which passed all 22 steps: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals; both frozen levels SIGNOFF PASS again in the same run; flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it; `make release` with `signoff run --release` on both eco levels. Open for release 1.2: DRC over the whole GDS, as for release 1.1 (below), and the eco DRC probe of the top (`make eco-drc`, run by hand on the databases of the run at 139d077): the flow's deck on the places that the eco changed found two new markers of M4.S.5 at one place, a wire rule that the technology LEF does not give the router and that the frozen window breaks 332 times, and five such places gone; with V1.S.4 and M4.S.5 listed, as `make eco-drc` now does, its second run passed. The partition's probe passed with one new V1.S.4 marker listed (run record "Whole make signoff at 139d077, every step passed"). The top's detailed route is not always repeatable at eight threads: the run at 139d077 extracted release 1.1's 129,737 wires, the run at 7cdfc53 129,734 with two cells flipped, with the same netlist and sign-off figures in both.
 
 Release 1.1, closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; flat timing over the top and all eight partitions in both modes at SS and FF, setup, hold and the 20 ps clock balance between the levels; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels, with the partition's input transitions and late deliveries taken from flat timing of the release layout; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; `make views` for the hand-off views; the floorplan check; the four-state simulation; and the scan shift simulation of all 98 chains on the routed netlists.
 

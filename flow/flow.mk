@@ -44,11 +44,12 @@ gds-hihi_voq: $(TOP_BUILD)/final.gds
 picture-hihi_voq: $(TOP_BUILD)/final.png
 
 # a stage's stamp is rewritten only when the content of its inputs changes, so a file that is
-# touched but not changed reruns nothing
+# touched but not changed reruns nothing. makes side by side may stamp at once, so each writes
+# its own scratch file and renames it over the stamp
 define content_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out flow-force,$^) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@tmp=$$(mktemp $@.XXXXXX) && { md5sum $(filter-out flow-force,$^) > $$tmp || { rm -f $$tmp; exit 1; }; } && \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 endef
 
 # one session a stage, its log beside its database

@@ -5,10 +5,11 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/done
 
+# steps side by side stamp at once, so each writes its own scratch file and renames it
 $(ECO_SRC)/inputs.md5: flow-force
 	@mkdir -p $(@D)
-	@md5sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@tmp=$$(mktemp $@.XXXXXX) && { md5sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) > $$tmp || { rm -f $$tmp; exit 1; }; } && \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 
 $(ECO_SRC)/done: $(ECO_SRC)/inputs.md5
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb

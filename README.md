@@ -47,7 +47,7 @@ Open at release 1.0, each then in `signoff/pending` or under Status (the first t
 
 ## Targets and results
 
-The figures below are those of release 1.2. They come from the whole `make signoff` at 139d077 (run record "Whole make signoff at 139d077, every step passed"): each level's from its eco level's sign-off in that run, flat timing from its `make flat-timing-eco`, cell shares from its `make layout-figures-eco`; the run column names each. They equal the figures of the first build of release 1.2 (the run at 7cdfc53 and the eco top's sign-off at 299b397). Release 1.1's figures are in the run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed", and the runs at 7cdfc53 and 139d077 reproduced them. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at 0f57f6c with an empty HOME. The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
+The figures below are those of release 1.2. They come from the whole `make signoff` at 139d077 (run record "Whole make signoff at 139d077, every step passed"): each level's from its eco level's sign-off in that run, flat timing from its `make flat-timing-eco`, cell shares from its `make layout-figures-eco`; the run column names each. They equal the figures of the first build of release 1.2 (the run at 7cdfc53 and the eco top's sign-off at 299b397). Release 1.1's figures are in the run record "Whole make signoff from a clean checkout at 23ecb57, flat timing closed", and the runs at 7cdfc53 and 139d077 reproduced them. Figures marked CI come from `.ci/run` (`make ci`) in a fresh clone at f610cd4 with an empty HOME. The SRAM views are typical only, so every timing figure that involves a macro is an estimate.
 
 | target | source | required | measured | run |
 |---|---|---|---|---|
@@ -102,7 +102,7 @@ The locked cell counts (44,000 and 30,000) are the specification's ceiling, twic
 | `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 | `xcheck` | the four-state simulation: no control output unknown after reset |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at 0f57f6c with an empty HOME, `.ci/run` passed all eleven steps in 497 s (`ci: 11 passed, 0 failed`), beside the eco DRC probe; the eco levels' mutants took 460 s (top) and 309 s (partition) of it. At 856b18b it had passed the same eleven steps in 537 s, beside two whole `make signoff` runs. At a424cd6 the nine steps of release 1.1 took 610 s.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at f610cd4 with an empty HOME, `.ci/run` passed all eleven steps in 424 s (`ci: 11 passed, 0 failed`), beside the first steps of a whole `make signoff`; the eco levels' mutants took 410 s (top) and 254 s (partition) of it. At 08d663f one run failed the eco partition's step: the two eco steps, side by side, stamped the patched copy at once and one removed the scratch file that the other was renaming. Since f610cd4 each make writes its own scratch file and renames it over the stamp; 30 rounds of six `make eco-src` at once failed 60 times before that change and not at all after it. At 0f57f6c `.ci/run` had passed all eleven steps in 497 s. At 856b18b it had passed the same eleven steps in 537 s, beside two whole `make signoff` runs. At a424cd6 the nine steps of release 1.1 took 610 s.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on each, then the eco stages of release 1.2 on the routed databases and the sign-off command on both eco levels, and the project's other checks on both releases: the scan shift simulation of every chain on the routed netlists, flat timing (`make flat-timing`, `make flat-timing-eco`), the layout figures, the floorplan check and the four-state simulation. Each sign-off run starts beside the next layout step. All four sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It runs outside CI, and the top's sign-off peaks above 11 GB. `make release` then builds the views of release 1.2 (`make views-eco`, into build/views_eco) and runs `signoff run --release` on both eco levels side by side; `make release-1.1` does the same for release 1.1 from build/views. The record check of `--release` compares the figures that the `--record` runs of `make signoff` wrote. `make views` writes the hand-off views of both frozen levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make eco-drc`, outside `make signoff`, runs the flow's DRC deck on the places that each eco changed in the GDS, cut from the frozen and the eco layout alike, and fails on a marker that the eco adds (V1.S.4, which the router's vias onto cells' pins break in the frozen layouts too, is listed and not failed); it is a probe of the project's own, not a sign-off check. `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
 

@@ -13,7 +13,9 @@ timing in "Flat timing and layout figures", the power grid trial in "Top
 power grid: feed stacks and the VSS drop", and the clock balance, crossing
 drivers and eco stage of the top in "Top timing closure". The eco of release 1.2 is in "Release 1.2 eco: saturating error
 counters", and its whole runs in "Whole make signoff at 7cdfc53, the first with
-the release 1.2 eco" and "Whole make signoff at 139d077, every step passed".
+the release 1.2 eco", "Whole make signoff at 139d077, every step passed" and
+"Whole make signoff at 8b5bc5d, stopped unfinished; the top repeats on one
+machine".
 Sign-off rows give the sign-off command's own figures (extracted parasitics,
 both corners); DRC counts the rules broken beyond those that stock blocks
 break.
@@ -117,4 +119,11 @@ Release 1.2, make release           139d077  hihi_voq release      +0.016   n/a 
 Eco DRC probe, by hand              d0e857f  voq_port DRC deck     n/a      n/a       n/a      n/a       0       1 window, 1 V1.S.4 listed
 Eco DRC probe, by hand              d0e857f  hihi_voq DRC deck     n/a      n/a       n/a      n/a       1 rule  FAIL: 2 M4.S.5 markers new
 Eco DRC probe, by hand              d0e857f  hihi_voq DRC deck     n/a      n/a       n/a      n/a       0       1 window, 2 M4.S.5 listed
+make signoff, stopped unfinished    8b5bc5d  voq_port sign-off     +0.037   0         +0.013   0         0       4,184 / 18,672 (56.0%), PASS
+make signoff, stopped unfinished    8b5bc5d  voq_port eco stage    n/a      n/a       n/a      n/a       0       28 cells, 100 nets, 0 moved
+make signoff, stopped unfinished    8b5bc5d  voq_port eco sign-off +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
+make signoff, stopped unfinished    8b5bc5d  hihi_voq route        n/a      n/a       n/a      n/a       n/a     129,734 wires, 2 cells flipped
+make signoff, stopped unfinished    8b5bc5d  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
+make signoff, stopped unfinished    8b5bc5d  hihi_voq eco stage    n/a      n/a       n/a      n/a       0       12 cells, 42 nets, 0 moved
+Top stages run again, same machine  8b5bc5d  hihi_voq synth-route  n/a      n/a       n/a      n/a       n/a     every database equal (md5)
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================

@@ -29,6 +29,16 @@ and Liberty views are new, and ``make release`` writes them into
 ``build/views_eco``. The partition's Liberty arcs differ from those of
 release 1.1 by well under a picosecond, and its area by the new cells.
 
+The views are rebuilt from the release's commit, not stored. Every rebuild of
+the partition that was compared with an earlier one equalled it byte for byte.
+The top has rebuilt in one of two layouts: release 1.1's, and one with two
+cells mirrored (``hold7060`` and ``input1603``) and 129,734 wires extracted
+against 129,737, whose netlist and sign-off figures equal release 1.1's (run
+records "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"
+and "Whole make signoff at 8b5bc5d, stopped unfinished; the top repeats on one
+machine"). Views from a rebuild should therefore be taken together with that
+rebuild's own sign-off run.
+
 Outlines
 --------
 

@@ -9,13 +9,13 @@ threads in the routers and four elsewhere. Commit 8b5bc5d differs from
 and of the sign-off runs is the same at both commits. CI (``.ci/run`` with an
 empty HOME, in another fresh clone) ran beside it for the first 12 minutes.
 
-The machine of this run took about twice as long as that of the run at
-139d077 for every layout step, so the run could not end within the time
-left. It was stopped at 02:29 UTC, at the landing, with 14 of its 22
-steps passed and the eco top's sign-off running; the eight steps after it
-(the eco top's sign-off, both flat timing runs, both layout figure runs, the
-floorplan check and both four-state simulations) were not reached. ``make release`` was not run at 8b5bc5d, and release 1.2
-stays commit 139d077 with the runs of its own record.
+The machine of this run took about twice as long as that of the run at 139d077
+for every layout step, so the run could not end within the time left. It was
+stopped at 02:29 UTC with 14 of its 22 steps passed, during the eco top's
+sign-off. The other seven steps (both flat timing runs, both layout figure
+runs, the floorplan check and both four-state simulations) were not reached.
+``make release`` was not run at 8b5bc5d, and release 1.2 stays commit 139d077
+with the runs of its own record.
 
 ============================= ============ ============ ================================================
 step                          wall time    at 139d077   result
@@ -91,12 +91,12 @@ math library's AVX-512, AVX2 and FMA routines, because the tools take those
 routines from the machine's instruction set. So on
 one machine every stage of the top repeats exactly at its pinned thread
 count, under a different load too, and the thread count is not what made the
-two outcomes. The run at f610cd4, in the previous session, was stopped by
-that session's shutdown during ``final-hihi_voq``; its ``cts``, ``repair``,
+two outcomes. The run at f610cd4 was stopped by a shutdown of
+its machine during ``final-hihi_voq``; its ``cts``, ``repair``,
 ``route``, ``eco`` and ``split`` databases of the top had equalled those of
 the run at 139d077 (``cmp``), and neither build is kept. Where the two
 outcomes part was not found, because this machine holds no database of the
-other outcome. The sessions do not always run on the same machine, and a
+other outcome. The whole runs did not all run on the same machine, and a
 difference between machines is the likely cause, which was not shown. The
 same commit can therefore give one of two tops, and the run at 7cdfc53
 showed that both have the same netlist and the same sign-off figures, which this run's frozen top sign-off repeats.

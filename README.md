@@ -15,7 +15,7 @@ Each release is named by its commit. The tags `v1.0` (d801707), `v1.1` (a424cd6)
 
 Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, so `make` still rebuilds release 1.1, and the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy under build/eco/src. The eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, and move, remove or resize no cell of release 1.1 (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database (ports, pins, pin order, outline, clock tree and placement kept) and goals from the eco's plan. Nothing changes at the pins: the LEF views, pin tables, port budgets and constraints of release 1.2 equal release 1.1's.
 
-Release 1.2 is commit 139d077. On a clean clone of it, `make signoff` passed all 22 of its steps in 3 h 3 min (run record "Whole make signoff at 139d077, every step passed"): it rebuilt release 1.1 and signed it off, ran both eco stages on the rebuilt databases, signed off both eco levels, shifted the chains of both releases, and passed flat timing of both releases, the layout figures, the floorplan check and the four-state simulation of both. All four sign-off runs ended SIGNOFF PASS and wrote `runs/signoff.csv` again with the same figures. `make release` on the same databases then built the views of release 1.2 (build/views_eco) and ran `signoff run --release` on both eco levels side by side, from 15:57 to 16:41 UTC: SIGNOFF PASS, 30 checks on `voq_port_eco` and 31 on `hihi_voq_eco`, the record check included. Commit 139d077 differs from 299b397, the first build of release 1.2, only in run records and pictures; 299b397's databases came from the whole run at 7cdfc53, which passed 20 of its 22 steps and whose rebuilt top differed from release 1.1's in two flipped cells, and its eco top was signed off outside that run (run record "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"). The views are built, not committed: `make signoff` and `make release` rebuild them from commit 139d077. A whole `make signoff` at 8b5bc5d, which changes only the stamp recipes and run records, was stopped unfinished at the landing after 14 of its 22 steps on a machine about twice as slow: the frozen levels and the eco partition ended SIGNOFF PASS with release 1.2's figures, both eco stages did what they planned, the scan shift simulations passed, and the top came out in the second of its two known layouts (run record "Whole make signoff at 8b5bc5d, stopped unfinished; the top repeats on one machine").
+Release 1.2 is commit 139d077. On a clean clone of it, `make signoff` passed all 22 of its steps in 3 h 3 min (run record "Whole make signoff at 139d077, every step passed"): it rebuilt release 1.1 and signed it off, ran both eco stages on the rebuilt databases, signed off both eco levels, shifted the chains of both releases, and passed flat timing of both releases, the layout figures, the floorplan check and the four-state simulation of both. All four sign-off runs ended SIGNOFF PASS and wrote `runs/signoff.csv` again with the same figures. `make release` on the same databases then built the views of release 1.2 (build/views_eco) and ran `signoff run --release` on both eco levels side by side, from 15:57 to 16:41 UTC: SIGNOFF PASS, 30 checks on `voq_port_eco` and 31 on `hihi_voq_eco`, the record check included. Commit 139d077 differs from 299b397, the first build of release 1.2, only in run records and pictures; 299b397's databases came from the whole run at 7cdfc53, which passed 20 of its 22 steps and whose rebuilt top differed from release 1.1's in two flipped cells, and its eco top was signed off outside that run (run record "Whole make signoff at 7cdfc53, the first with the release 1.2 eco"). The views are built, not committed: `make signoff` and `make release` rebuild them from commit 139d077. A whole `make signoff` at 8b5bc5d, which changes only the stamp recipes and run records, was stopped unfinished after 14 of its 22 steps on a machine about twice as slow: the frozen levels and the eco partition ended SIGNOFF PASS with release 1.2's figures, both eco stages did what they planned, the scan shift simulations passed, and the top came out in the second of its two known layouts (run record "Whole make signoff at 8b5bc5d, stopped unfinished; the top repeats on one machine").
 
 | level | release 1.1 | release 1.2 | frozen figures against the plan |
 |---|---|---|---|
@@ -76,7 +76,7 @@ The figures below are those of release 1.2. They come from the whole `make signo
 
 ## Status
 
-Release 1.2, closed, with the figures of the whole run at 139d077, which passed all 22 steps: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals; both frozen levels SIGNOFF PASS again in the same run; flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it; `make release` with `signoff run --release` on both eco levels. Open for release 1.2: DRC over the whole GDS, as for release 1.1 (below), and the eco DRC probe of the top (`make eco-drc`, run by hand on the databases of the run at 139d077): the flow's deck on the places that the eco changed found two new markers of M4.S.5 at one place, a wire rule that the technology LEF does not give the router and that the frozen window breaks 332 times, and five such places gone; with V1.S.4 and M4.S.5 listed, as `make eco-drc` now does, its second run passed. The partition's probe passed with one new V1.S.4 marker listed (run record "Whole make signoff at 139d077, every step passed"). A rebuild of the top does not always repeat release 1.1's layout: the runs at fb883c3 and 139d077 extracted its 129,737 wires, the runs at 7cdfc53 and 8b5bc5d 129,734 with two cells flipped (`hold7060` and `input1603`, both from the clock tree stage), and the run at 7cdfc53 gave the same netlist and sign-off figures. The routing stage places no cell. In the run at 8b5bc5d every stage of the top, from synthesis to routing, was run again from that run's own databases, beside other jobs, and gave the same database byte for byte, also with the math library's AVX-512, AVX2 and FMA routines turned off for placement and the clock tree. So the stages repeat on one machine at their pinned thread counts, and a difference between the machines that the sessions ran on is the likely cause, which was not shown.
+Release 1.2, closed, with the figures of the whole run at 139d077, which passed all 22 steps: both eco levels SIGNOFF PASS with their `[frozen]` checks and goals; both frozen levels SIGNOFF PASS again in the same run; flat timing over the eco top and its eight eco partitions in both modes at SS and FF with the 20 ps balance; the scan shift simulation of all 98 chains and the four-state simulation on the eco levels; the eco bench with coverage and mutants on the patched RTL, seen to fail on the frozen RTL and on four faulty copies of it; `make release` with `signoff run --release` on both eco levels. Open for release 1.2: DRC over the whole GDS, as for release 1.1 (below), and the eco DRC probe of the top (`make eco-drc`, run by hand on the databases of the run at 139d077): the flow's deck on the places that the eco changed found two new markers of M4.S.5 at one place, a wire rule that the technology LEF does not give the router and that the frozen window breaks 332 times, and five such places gone; with V1.S.4 and M4.S.5 listed, as `make eco-drc` now does, its second run passed. The partition's probe passed with one new V1.S.4 marker listed (run record "Whole make signoff at 139d077, every step passed"). A rebuild of the top does not always repeat release 1.1's layout: the runs at fb883c3 and 139d077 extracted its 129,737 wires, the runs at 7cdfc53 and 8b5bc5d 129,734 with two cells flipped (`hold7060` and `input1603`, both from the clock tree stage), and the run at 7cdfc53 gave the same netlist and sign-off figures. The routing stage places no cell. In the run at 8b5bc5d every stage of the top, from synthesis to routing, was run again from that run's own databases, beside other jobs, and gave the same database byte for byte, also with the math library's AVX-512, AVX2 and FMA routines turned off for placement and the clock tree. So the stages repeat on one machine at their pinned thread counts, and a difference between the machines that the runs used is the likely cause, which was not shown.
 
 Release 1.1, closed, with the figures of the run at 23ecb57: both levels' sign-off, SIGNOFF PASS on `voq_port` and on `hihi_voq`; flat timing over the top and all eight partitions in both modes at SS and FF, setup, hold and the 20 ps clock balance between the levels; the specification and its reviews; both Murphi models (no error: 972,672 and 755,416 states); the RTL of both levels (frozen at a0919f0); the testbench, coverage and mutants; the constraints of both modes and levels, with the partition's input transitions and late deliveries taken from flat timing of the release layout; the partition's outline; the IR drop of both levels and their sum; setup, hold and slew of each level on its own, with the partition's eco stage and the top's eco and split stages on the routed databases; `make views` for the hand-off views; the floorplan check; the four-state simulation; and the scan shift simulation of all 98 chains on the routed netlists.
 

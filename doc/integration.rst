@@ -211,8 +211,9 @@ cycle after reset: an address phase sampled at R + 1 is held with
 stays high through reset while the bus is idle. An access to a port window
 before its first OKAY edge gets an ERROR response. After either reset the
 port sends a clear entry on ``req_word`` and ignores grants for its
-``RESYNC_CYCLES`` window before it requests again. The exact counts, and those
-at the partition's own ``rst_n`` pin, are in the interface specification.
+``RESYNC_CYCLES`` window before it requests again. The exact counts, those
+at the partition's own ``rst_n`` pin and the conditions on ``rst_n`` are in
+the interface specification.
 
 AHB-Lite
 --------

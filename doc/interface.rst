@@ -195,9 +195,10 @@ Register map
 The AHB-Lite slave takes 32-bit word accesses. ``ahb_haddr`` bits 15 to 12
 select a 4 KB window: 0 for the top's registers and p + 1 for port p. Windows
 9 to 15, a size other than word (``ahb_hsize`` not 2) and an address not
-aligned to a word get an ERROR response. Offsets inside a window that are not
-listed read 0 and ignore writes. Counters are 16 bits and are cleared by any
-write. The error counters (``GNT_CRC_ERRORS``, ``BEATS_DROPPED``,
+aligned to a word get an ERROR response. An access that gets ERROR reads and
+writes nothing. Offsets inside a window that are not listed read 0 and ignore
+writes. Counters (access RC) are 16 bits, are cleared by any write and are not
+changed by a read. The error counters (``GNT_CRC_ERRORS``, ``BEATS_DROPPED``,
 ``HEADERS_DROPPED``, ``GRANTS_IGNORED`` and ``RESYNCS``) saturate: at 0xFFFF
 a further event leaves them at 0xFFFF. The traffic counters (``CELLS_IN`` and
 ``CELLS_OUT``) wrap from 0xFFFF to 0, since software reads them as
@@ -217,7 +218,7 @@ offset   name                   access reset   function
 0x004    ``PORT_SOFT_RESET``    RW     0x00    bit p holds port p in reset
 0x008    ``GNT_CRC_ERRORS``     RC     0       grant words dropped for a bad CRC, saturates
 0x00C    ``IRQ_STATUS``         W1C    0       bit 0 CRC error, bit 1 resync entry
-0x010    ``IRQ_ENABLE``         RW     0       enables for ``IRQ_STATUS``
+0x010    ``IRQ_ENABLE``         RW     0       bits 1:0, enables for ``IRQ_STATUS``
 0x020+4p ``RESYNC_CYCLES``      RW     24      bits 7:0, ignore window of port p
 ======== ====================== ====== ======= =========================================
 
@@ -290,6 +291,9 @@ seven ports and the top keep running, and it stays applied until software
 clears the bit. The top's registers, ``PORT_SOFT_RESET`` and ``RESYNC_CYCLES``
 among them, are reset by chip reset alone.
 
+``rst_n`` is sampled by ``clk``, so ``clk`` must run while ``rst_n`` is low,
+and ``rst_n`` must stay low over at least three rising edges of ``clk``.
+
 Counts from ``rst_n`` at the die (edge R0 is the first edge that samples it
 low, R the first that samples it high again):
 
@@ -317,9 +321,10 @@ first port window address phase with OKAY                           B + 7
 ``line_ready`` high                                                 after B + 138
 =================================================================== ==============
 
-The AHB-Lite slave is held in reset from edge R0 + 2 to edge R + 1. While
-the bus is idle, ``ahb_hreadyout`` stays high through reset, as AHB-Lite
-requires. A master released with ``rst_n`` can start a transfer in the first
+The AHB-Lite slave is held in reset from edge R0 + 2 to edge R + 1. An ERROR
+response whose first cycle is after edge R0 + 1 still ends with its second
+cycle after R0 + 2. While the bus is idle, ``ahb_hreadyout`` stays high
+through reset, as AHB-Lite requires. A master released with ``rst_n`` can start a transfer in the first
 cycle after reset ends: an address phase sampled at edge R + 1, the slave's
 last reset edge, is held with ``ahb_hreadyout`` low and served as if its
 address phase were at edge R + 2. An address phase sampled at an earlier edge

@@ -50,8 +50,8 @@ clear written                      all zero           unchanged    reloaded from
 
 An arrival and a relink can join one queue at the same edge and add two. A cell
 joins at the edge at which the buffer's ``arrival_valid`` or ``relink_valid``
-is sampled, which is the edge after its header was taken, or edge p + 6 of the
-grant that sent its previous leaf.
+is sampled, which is the edge after its second beat was taken, or edge p + 6
+of the grant that sent its previous leaf.
 
 Requests
 --------
@@ -59,9 +59,10 @@ Requests
 A queue is eligible when ``pending[q]`` is not zero and ``fifo[q]`` is not full.
 The pick takes two cycles. At every edge the eligibility of all queues is
 registered from the queue state. In the next cycle a round-robin search picks
-one registered queue, starting after the queue last requested, and at the
-following edge the request register (``req_valid``, ``req_queue``) takes it,
-``fifo[q]`` shifts in a one and ``pending[q]`` falls by one.
+one registered queue, starting after the queue last requested (after reset,
+at queue 0), and at the following edge the request register (``req_valid``,
+``req_queue``) takes it, ``fifo[q]`` shifts in a one and ``pending[q]`` falls
+by one.
 
 The registered eligibility does not yet show the request written at the last
 edge, and that request is the only update that can make a queue ineligible.
@@ -86,8 +87,9 @@ the edge that writes a request into ``req_valid`` to the first edge at which
 its grant can be sampled on ``gnt_valid``. At the arbiter's round trip of 16,
 with two request stages and two grant stages in the top, R is 20. A request
 stays in its FIFO until one edge after its grant, so a backlogged queue that is
-granted in every second cycle holds R/2 + 1 = 11 requests, and ``REQ_DEPTH`` =
-16 keeps its lane full with five in hand for a slower arbiter.
+granted in every second cycle holds R/2 + 1 = 11 requests after each request,
+and the registered eligibility needs one place more, so ``REQ_DEPTH`` = 16
+keeps its lane full up to R = 29, a round trip of 25 cycles.
 
 Grants
 ------

@@ -99,8 +99,9 @@ register, passes the request framer's stages and the die pins, and a grant
 passes the grant deframer's two stages into the partition's grant register, so
 the whole loop is about 22 cycles, or 11 slots. One backlogged queue therefore
 needs 11 requests outstanding to receive a grant in every slot. The request
-FIFO of each queue holds ``REQ_DEPTH`` = 16 requests, which leaves 5 slots of
-margin for a slower arbiter.
+FIFO of each queue holds ``REQ_DEPTH`` = 16 requests. Because the pick reads
+eligibility registered one edge earlier, one backlogged queue keeps its lane
+full up to a round trip of 25 cycles, 9 more than the 16 required.
 
 Grant latency
 -------------

@@ -11,6 +11,8 @@ Hihi-VOQ is the ingress buffer manager of one fabric interface subsystem, in ASA
 
 Each release is named by its commit. The tags `v1.0` (d801707), `v1.1` (a424cd6) and `v1.2` (139d077) are applied to those commits where the repository takes tags; the repository as it lands holds the branch main alone, without tags.
 
+Commits after 139d077 change documents, run records and the build's stamp recipes, and no RTL, constraint, test or layout. The specification corrections that followed release 1.2 describe what release 1.2 already does: the request FIFO's reach (a round trip of up to 25 cycles with one backlogged queue), the edge at which a cell joins its queue, the conditions on `rst_n` (the clock running, and at least three rising edges low), an ERROR response open at the slave's first reset edge, the width of `IRQ_ENABLE`, the access code RC, that an access answered with ERROR has no effect, and where the round-robin search starts after reset.
+
 ## Release 1.2
 
 Release 1.2 makes the five error counters (`GNT_CRC_ERRORS`, `BEATS_DROPPED`, `HEADERS_DROPPED`, `GRANTS_IGNORED`, `RESYNCS`) hold at 0xFFFF instead of wrapping, as the interface specification's register map gives it; `CELLS_IN` and `CELLS_OUT` still wrap. It is an eco on the signed-off databases of release 1.1: `rtl/` and `tb/` stay the frozen design, so `make` still rebuilds release 1.1, and the RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`, applied to a copy under build/eco/src. The eco stages in `flow/eco/` add 28 cells on 100 nets to the partition and 12 cells on 42 nets to the top, beside the counters' registers, and move, remove or resize no cell of release 1.1 (run record "Release 1.2 eco: saturating error counters"). Each eco level has its own sign-off configuration, `signoff/voq_port_eco.toml` and `signoff/hihi_voq_eco.toml`, with the same locked limits, a `[frozen]` table whose start is the release 1.1 database (ports, pins, pin order, outline, clock tree and placement kept) and goals from the eco's plan. Nothing changes at the pins: the LEF views, pin tables, port budgets and constraints of release 1.2 equal release 1.1's.

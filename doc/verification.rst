@@ -45,14 +45,15 @@ Arbiter model
 
 The arbiter keeps the requests of every port and queue in arrival order. A
 request sampled on ``req_word`` at edge k can be granted in the grant word of
-edge k + 16 or later, which is the round trip of 16 cycles. Each word grants a
-port at most once, never grants one port in two consecutive words, and grants
-one destination at most once in a slot of two edges across all ports, so the
-ports contend as in a crossbar. Ports and queues are served round robin. A
-clear entry drops every request of its port. A request word that the arbiter
-loses is answered with a resync entry to every port 16 words later, and the
-arbiter keeps its old requests until it takes the port's next clear, so its
-grants fall into the port's ignore window.
+edge k + 16 or later. At the partition's pins this is a request loop of 21
+edges, so the model's round trip is 17 cycles, one more than the least that the
+specification allows. Each word grants a port at most once, never grants one
+port in two consecutive words, and grants one destination at most once in a
+slot of two edges across all ports, so the ports contend as in a crossbar.
+Ports and queues are served round robin. A clear entry drops every request of
+its port. A request word that the arbiter loses is answered with a resync entry
+to every port 16 words later, and the arbiter keeps its old requests until it
+takes the port's next clear, so its grants fall into the port's ignore window.
 
 The runs can corrupt the CRC of chosen grant words, send resync entries, lose
 chosen request words or the next clear of a port, grant one port in two
@@ -608,5 +609,8 @@ What is not tested
 - The netlists, in this document's runs. The sign-off check ``gatesim`` ran the
   bench on the partition's synthesized and final netlists in the partition's
   sign-off run at RTL freeze and passed (24 of 24 items).
-- Everything that only an arbiter slower than 16 cycles, or a second bus
-  master, would show.
+- Grants at the least round trip of 16 cycles, one cycle sooner than the
+  model gives them, and everything that only a slower arbiter or a second bus
+  master would show. A probe outside ``make`` passed all twelve runs with the
+  model's round trip at 16 (run record "Lane fill against the arbiter's round
+  trip").

@@ -16,6 +16,8 @@ counters", and its whole runs in "Whole make signoff at 7cdfc53, the first with
 the release 1.2 eco", "Whole make signoff at 139d077, every step passed" and
 "Whole make signoff at 8b5bc5d, stopped unfinished; the top repeats on one
 machine".
+The request FIFO's reach against the arbiter's round trip, a simulation
+outside ``make``, is in "Lane fill against the arbiter's round trip".
 Sign-off rows give the sign-off command's own figures (extracted parasitics,
 both corners); DRC counts the rules broken beyond those that stock blocks
 break.

@@ -104,7 +104,7 @@ The locked cell counts (44,000 and 30,000) are the specification's ceiling, twic
 | `check-floorplan` | the floorplan and scan check of the placed design and the flow's settings |
 | `xcheck` | the four-state simulation: no control output unknown after reset |
 
-A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at 8b5bc5d with an empty HOME, `.ci/run` passed all eleven steps in 718 s (`ci: 11 passed, 0 failed`), beside the first step of a whole `make signoff`, on a machine that took about twice as long for every layout step as the one before; the eco levels' mutants took 529 s (top) and 446 s (partition) of it. At f610cd4 it had passed all eleven in 424 s. At 08d663f one run failed the eco partition's step: the two eco steps, side by side, stamped the patched copy at once and one removed the scratch file that the other was renaming. Since f610cd4 each make writes its own scratch file and renames it over the stamp; 30 rounds of six `make eco-src` at once failed 60 times before that change and not at all after it. At 0f57f6c `.ci/run` had passed all eleven steps in 497 s. At 856b18b it had passed the same eleven steps in 537 s, beside two whole `make signoff` runs. At a424cd6 the nine steps of release 1.1 took 610 s.
+A sign-off step passes on SIGNOFF PASS, or on OPEN or PARTIAL where every failure is on the pending list. The last line counts the steps that passed and failed. In a fresh clone at 2e63f32, which changes only documents after 8b5bc5d, `.ci/run` with an empty HOME passed all eleven steps in 15 min (`ci: 11 passed, 0 failed`), beside the first step of a whole `make signoff`. In a fresh clone at 8b5bc5d with an empty HOME, `.ci/run` passed all eleven steps in 718 s (`ci: 11 passed, 0 failed`), beside the first step of a whole `make signoff`, on a machine that took about twice as long for every layout step as the one before; the eco levels' mutants took 529 s (top) and 446 s (partition) of it. At f610cd4 it had passed all eleven in 424 s. At 08d663f one run failed the eco partition's step: the two eco steps, side by side, stamped the patched copy at once and one removed the scratch file that the other was renaming. Since f610cd4 each make writes its own scratch file and renames it over the stamp; 30 rounds of six `make eco-src` at once failed 60 times before that change and not at all after it. At 0f57f6c `.ci/run` had passed all eleven steps in 497 s. At 856b18b it had passed the same eleven steps in 537 s, beside two whole `make signoff` runs. At a424cd6 the nine steps of release 1.1 took 610 s.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the sign-off command on each, then the eco stages of release 1.2 on the routed databases and the sign-off command on both eco levels, and the project's other checks on both releases: the scan shift simulation of every chain on the routed netlists, flat timing (`make flat-timing`, `make flat-timing-eco`), the layout figures, the floorplan check and the four-state simulation. Each sign-off run starts beside the next layout step. All four sign-off runs write their figures into `runs/signoff.csv` (`--record`), each step prints its wall time, and flat timing fails on negative setup or hold in any mode and corner, an unconstrained endpoint, or a partition clocked more than 20 ps from the top's registers. It runs outside CI, and the top's sign-off peaks above 11 GB. `make release` then builds the views of release 1.2 (`make views-eco`, into build/views_eco) and runs `signoff run --release` on both eco levels side by side; `make release-1.1` does the same for release 1.1 from build/views. The record check of `--release` compares the figures that the `--record` runs of `make signoff` wrote. `make views` writes the hand-off views of both frozen levels into build/views from the final databases as they stand (GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, SDC and the port budgets; the integration notes list them). `make eco-drc`, outside `make signoff`, runs the flow's DRC deck on the places that each eco changed in the GDS, cut from the frozen and the eco layout alike, and fails on a marker that the eco adds (V1.S.4, which the router's vias onto cells' pins break in the frozen layouts too, is listed and not failed); it is a probe of the project's own, not a sign-off check. `make freeze-utilization` gives the partition's utilization at RTL freeze. `make model` runs the Murphi models, also outside CI.
 

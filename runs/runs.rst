@@ -15,7 +15,9 @@ drivers and eco stage of the top in "Top timing closure". The eco of release 1.2
 counters", and its whole runs in "Whole make signoff at 7cdfc53, the first with
 the release 1.2 eco", "Whole make signoff at 139d077, every step passed" and
 "Whole make signoff at 8b5bc5d, stopped unfinished; the top repeats on one
-machine".
+machine" and "Whole make signoff at 2c0c014, every step passed; the top in
+its second layout", which also holds the probe of the deck's front-end rules
+over both whole GDS files.
 The request FIFO's reach against the arbiter's round trip, a simulation
 outside ``make``, is in "Lane fill against the arbiter's round trip".
 Sign-off rows give the sign-off command's own figures (extracted parasitics,
@@ -128,4 +130,14 @@ make signoff, stopped unfinished    8b5bc5d  hihi_voq route        n/a      n/a 
 make signoff, stopped unfinished    8b5bc5d  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
 make signoff, stopped unfinished    8b5bc5d  hihi_voq eco stage    n/a      n/a       n/a      n/a       0       12 cells, 42 nets, 0 moved
 Top stages run again, same machine  8b5bc5d  hihi_voq synth-route  n/a      n/a       n/a      n/a       n/a     every database equal (md5)
+make signoff at 2c0c014             2c0c014  voq_port sign-off     +0.037   0         +0.013   0         0       4,184 / 18,672 (56.0%), PASS
+make signoff at 2c0c014             2c0c014  voq_port eco sign-off +0.037   0         +0.013   0         0       4,187 / 18,672 (56.0%), PASS
+make signoff at 2c0c014             2c0c014  hihi_voq route        n/a      n/a       n/a      n/a       n/a     129,734 wires, 2 cells flipped
+make signoff at 2c0c014             2c0c014  hihi_voq sign-off     +0.018   n/a       +0.012   0         0       1,603 / 209,486 (74.7%), PASS
+make signoff at 2c0c014             2c0c014  hihi_voq eco sign-off +0.016   n/a       +0.010   0         0       1,604 / 209,486 (74.7%), PASS
+make signoff at 2c0c014             2c0c014  both     eco flat     +0.016   0         +0.010   n/a       n/a     22 of 22 steps
+make release at 2c0c014             2c0c014  voq_port release      +0.037   0         +0.013   0         0       SIGNOFF PASS, 29 passed, lock n/a
+make release at 2c0c014             2c0c014  hihi_voq release      +0.016   n/a       +0.010   0         0       SIGNOFF PASS, 30 passed, lock n/a
+Front-end DRC probe, whole cells    2c0c014  voq_port DRC deck     n/a      n/a       n/a      n/a       0       49 squares, stock rules only
+Front-end DRC probe, whole cells    2c0c014  hihi_voq DRC deck     n/a      n/a       n/a      n/a       0       252 squares, stock rules only
 =================================== ======== ======== ============ ======== ========= ======== ========= ======= =========================
